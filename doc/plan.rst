@@ -1,0 +1,233 @@
+Pokeweed-RCD plan
+=================
+
+Pokeweed-RCD finds 802.16e CDMA ranging and bandwidth-request codes in the
+uplink ranging region of one sector with two receive antennas. The baseband
+carries three of these blocks, one per sector. Each is one flat block on IHP
+SG13G2, clocked at 120 MHz (``clk_core``), with five SRAM macros. This page is
+the specification: what the block computes, how it is built, and the
+floorplan and clocking. The ports, beat formats and reset behaviour are in
+the interface specification (*Pokeweed-RCD interface*).
+
+Data flow
+---------
+
+Ingest takes the tone stream, matches each tone to its place in the tile map
+and writes it into four tone banks, one per tone position in a tile. The
+banks hold three region slots. When both symbols of a region are in, the
+detector takes the slot. A sweep reads the slot one tile per cycle and
+broadcasts each tile to ``LANES`` code lanes. Every lane generates its own
+144-chip code and accumulates the energy of the code-signed tile sums. After
+``ceil(256 / LANES)`` passes the metric store holds all 256 energies and their
+sum. The peak search scales the mean by the threshold factor and picks the
+strongest code above it. The estimate-and-cancel pass then reads the slot
+again, forms the chosen code's tile estimates and phase slope, and writes the
+residuals back, so the next sweep can find a weaker user. The CORDIC turns the
+slope into the timing word, and the report unit queues the reports for the
+MAC.
+
+==================  ====================================================================
+Unit                Job
+==================  ====================================================================
+rcd_ingest          parses beats, decodes packets, matches tones to tiles, zero-fills
+                    missing tones, queues bank writes, frames regions
+rcd_slots           owns the three region slots and their captured configuration
+rcd_bank_port       one per tone bank: port A writes from ingest, port B reads for sweeps
+                    and reads and writes for cancel
+rcd_sweep           passes, bank read addresses, lane seeds by PRBS jump, lane control,
+                    drain to the metric store
+rcd_broadcast       one copy of the tile registers for each group of four lanes
+rcd_lane            steps its PRBS, signs and sums the tile, rounds, squares, accumulates
+rcd_metric_store    the single-port 256x32 store, drain writes, the energy sum
+rcd_peak            reads the store, forms the threshold, picks the code
+rcd_cancel          despreads the chosen code, tile estimates, residuals, phase slope
+rcd_cordic          rotations and vectoring to the timing word
+rcd_report          formats reports and queues them
+rcd_control         runs sweep, peak, estimate and cancel for each user, ends the region
+wrappers            rcd_sram_2p_512x32, rcd_sram_1p_256x32, rcd_clock_gate,
+                    rcd_reset_sync: the only places where kit cells and macros appear
+==================  ====================================================================
+
+Arithmetic
+----------
+
+Every figure in a report is defined here bit for bit. The reference model
+(``model/``) implements exactly these rules. ``>>`` is an arithmetic shift
+right (rounding towards minus infinity), and ``clamp(v, lo, hi)`` limits v to
+the range.
+
+Codes
+~~~~~
+
+The ranging PRBS has the generator 1 + x + x^4 + x^7 + x^15. Its state is 15
+bits, s[0] to s[14], loaded with the configured seed (seed bit i into s[i]).
+Each step gives one bit, b = s[0] xor s[3] xor s[6] xor s[14], and then shifts:
+the new state is (s << 1 | b), kept to 15 bits. Bit n of the sequence is the b
+of step n, counting from 0 at the seed. Code k (0 to 255) is bits 144k to
+144k + 143, and its chip j is +1 for a bit of 0 and -1 for a bit of 1. Chip
+4t + p of a code signs tone p of tile t, in both symbols and both antennas.
+A seed of 0 gives all-plus chips for every code, which is legal but useless.
+
+Energy
+~~~~~~
+
+For code k, tile t, symbol s and antenna a, with tones x_p (p = 0 to 3) from
+bank p:
+
+* tile sum: T = sum over p of c(4t+p) x_p, separately for I and Q (15 bits,
+  -8192 to +8192)
+* rounded sum: R = clamp((T + 8) >> 4, -512, 511), separately for I and Q
+* energy term: R_I^2 + R_Q^2 (at most 522,242)
+* code energy: E(k) = min(sum of all 144 terms, 2^24 - 1)
+
+The sum runs over 36 tiles, two symbols and two antennas. Accumulating with
+saturation at every step gives the same result, because every term is
+positive.
+
+Threshold and peak
+~~~~~~~~~~~~~~~~~~
+
+* energy sum: S = sum of E(k) over the 256 codes (32 bits, no overflow)
+* mean: S >> 8
+* threshold: (S x F) >> 12, with F the threshold factor (so mean times F/16)
+* candidates: codes with E(k) above the threshold (strictly) that have not
+  been reported for this region
+* chosen code: the candidate with the largest E(k), the lowest code number on
+  a tie
+
+With no candidate, the region ends.
+
+Estimate, residual and slope
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the chosen code, every tile t, symbol s and antenna a, with tones x_p:
+
+* despread tones: d_p = c(4t+p) x_p (13 bits, -2047 to +2048)
+* tile sum: T = d_0 + d_1 + d_2 + d_3 (15 bits)
+* estimate: E = (T + 2) >> 2 (13 bits, -2048 to +2048)
+* residual: r_p = clamp(x_p - c(4t+p) E, -2048, 2047), for I and Q
+* slope terms: for p = 0, 1, 2, the product conj(d_p) d_(p+1), that is
+  real part d_p,I d_(p+1),I + d_p,Q d_(p+1),Q and imaginary part
+  d_p,I d_(p+1),Q - d_p,Q d_(p+1),I
+
+The slope sums P_0 and P_1 add the slope terms of symbol 0 and symbol 1
+over all tiles and both antennas (32 bits each part, no overflow). The
+residuals replace the tones in the banks, except on the last user that the
+user limit allows, where nothing is written.
+
+Timing word
+~~~~~~~~~~~
+
+The second symbol carries an extra phase step between subcarriers from the
+cyclic prefix (interface specification, *Configuration packets*), so its slope
+sum is rotated back by the configured step phi before the two are added. All
+rotations use one CORDIC with 16 iterations on 36-bit signed x and y and a
+16-bit angle z in units of pi/32768. The angle table is
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+(round(atan(2^-i) / pi x 32768)).
+
+Rotation of (x, y) by angle z:
+
+#. If z > 16384: (x, y) becomes (-y, x) and z becomes z - 16384. If
+   z < -16384: (x, y) becomes (y, -x) and z becomes z + 16384.
+#. For i = 0 to 15: if z >= 0, (x, y, z) becomes
+   (x - (y >> i), y + (x >> i), z - A_i), else
+   (x + (y >> i), y - (x >> i), z + A_i).
+
+Vectoring of (x, y):
+
+#. If x < 0 and y >= 0: (x, y) becomes (y, -x) and z starts at 16384. If
+   x < 0 and y < 0: (x, y) becomes (-y, x) and z starts at -16384. Otherwise z
+   starts at 0.
+#. For i = 0 to 15: if y >= 0, (x, y, z) becomes
+   (x + (y >> i), y - (x >> i), z + A_i), else
+   (x - (y >> i), y + (x >> i), z - A_i).
+
+The timing word is the low 16 bits of z after vectoring
+V = rotate(P_0, 0) + rotate(P_1, -phi). Rotating P_0 by zero gives it the same
+CORDIC gain (about 1.647) as P_1. Every z is kept to 16 bits, two's
+complement, throughout.
+
+Region sequence
+~~~~~~~~~~~~~~~
+
+For a region with user limit L (values above 4 act as 4):
+
+#. For user u = 0 to L - 1: sweep, peak. Without a chosen code, stop. Else
+   estimate (with residual writes if u < L - 1), CORDIC, and the user report
+   with E(k) of this sweep.
+#. The end-of-region report, with the mean of the last sweep (0 if L is 0) and
+   the number of users reported.
+
+Memories
+--------
+
+The tone banks are four two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros, one
+tone per word. A slot holds 36 tiles x 2 symbols x 2 antennas = 144 words per
+bank, and three slots use 432 of the 512 words. The address is
+slot x 144 + tile x 4 + symbol x 2 + antenna. Ingest owns port A and writes
+only the slot that it fills. The detector owns port B and touches only the
+slot that it processes. The macro has no conflict handling, and slot control
+never hands one slot to both sides. The metric store is one single-port
+RM_IHPSG13_1P_256x32_c2_bm_bist, one energy per word in bits [23:0].
+
+Ingest writes two words (both antennas) for each ranging tone. Consecutive
+tones of a tile go to different banks, so a write queue of two entries per bank
+sustains one tone beat per cycle.
+
+Sweep and lane pipeline
+-----------------------
+
+A pass loads the seeds of ``LANES`` codes, reads the 144 words of the slot in
+address order (one tile of four tones per cycle, broadcast to every lane),
+drains the pipeline and moves the energies to holding registers. They are
+written to the metric store one a cycle while the next pass runs. The seed of
+lane l in a pass is the seed of the pass's first code advanced by l jumps of
+144 steps, from a fixed jump matrix, so no lane runs the PRBS through other
+codes. Lanes whose code is 256 or more (the last pass, unless ``LANES`` is
+16) stay disabled with their clock stopped, write nothing and add nothing to
+the sum.
+
+A tile takes six cycles from the bank address register to the accumulator,
+and the accumulate closes in one cycle.
+
+=====  ====================================  ==========================================
+Stage  Register at its end                   Work
+=====  ====================================  ==========================================
+1      macro input latch                     address from the bank port register
+2      bank output register, at DOUT         macro access (6.56 to 6.86 ns, slow corner)
+3      broadcast registers, one copy a group  wire from the bank to the centre
+4      tile sums, 2 x 15 bits                chip signs, four-tone sums
+5      squares, 2 x 19 bits                  rounding with saturation, squares
+6      energy, 24 bits                       I^2 + Q^2, saturating accumulate
+=====  ====================================  ==========================================
+
+Flat synthesis would merge the broadcast copies, which have equal inputs,
+into one register per bit driving every lane, above the kit's fanout limit
+of 8. The copies are kept apart by a keep attribute, and the floorplan check
+counts them in the netlist.
+
+Cancel pass
+-----------
+
+The cancel pass reads one word (four tones) of the chosen code's slot every
+other cycle on port B and writes the four residuals in the free cycles.
+A write trails its read by seven cycles: the bank port register, the macro,
+the bank output register, the cancel input register, the sum, the residual,
+and a second register at the bank port that carries the residual back across
+the die. The lag is odd, so a write never meets a read. A pass takes
+2 x 144 + 7 = 295 cycles, and the next sweep starts after the last write.
+
+Cycle budget
+------------
+
+With 12 lanes a sweep is 22 passes of about 151 cycles (1 seed load, 144
+reads, 6 drain), that is about 3,322 cycles, and 26 x 151 = 3,926 with 10
+lanes. The peak search reads 256 energies (about 260 cycles), a cancel pass
+takes 295 cycles and the CORDIC about 50. A four-user region then takes four
+sweeps, four peak searches, four estimate passes and the CORDIC runs, about
+15,600 cycles with 12 lanes and 18,000 with 10, against the 24,000 cycles
+(200 us) that the MAC allows so that it can answer in the next frame. The
+budget holds for a region that finds the detector idle. Ranging regions come
+once a frame (5 ms, 600,000 cycles), so a region waits behind another only in
+a burst.
