@@ -191,16 +191,16 @@ the sum.
 A tile takes six cycles from the bank address register to the accumulator,
 and the accumulate closes in one cycle.
 
-=====  ====================================  ==========================================
-Stage  Register at its end                   Work
-=====  ====================================  ==========================================
-1      macro input latch                     address from the bank port register
-2      bank output register, at DOUT         macro access (6.56 to 6.86 ns, slow corner)
-3      broadcast registers, one copy a group  wire from the bank to the centre
-4      tile sums, 2 x 15 bits                chip signs, four-tone sums
-5      squares, 2 x 19 bits                  rounding with saturation, squares
-6      energy, 24 bits                       I^2 + Q^2, saturating accumulate
-=====  ====================================  ==========================================
+=====  ======================================  ============================================
+Stage  Register at its end                     Work
+=====  ======================================  ============================================
+1      macro input latch                       address from the bank port register
+2      bank output register, at DOUT           macro access (6.56 to 6.86 ns, slow corner)
+3      broadcast registers, one copy a group   wire from the bank to the centre
+4      tile sums, 2 x 15 bits                  chip signs, four-tone sums
+5      squares, 2 x 19 bits                    rounding with saturation, squares
+6      energy, 24 bits                         I^2 + Q^2, saturating accumulate
+=====  ======================================  ============================================
 
 Flat synthesis would merge the broadcast copies, which have equal inputs,
 into one register per bit driving every lane, above the kit's fanout limit
