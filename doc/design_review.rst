@@ -29,11 +29,16 @@ R4    Flat synthesis merges the broadcast copies      medium    The copies carry
 R5    With the metric store in the north gap, its     medium    The metric store sits on the west core edge at  The floorplan check holds every macro's
       40 um halo does not fit for a smaller build,              mid-height, R0, with a 40 um halo.              position, orientation and halo to the plan.
       and it leaves two dead-end slivers.
-A1    A ranging code spans two symbols with no phase  high      The configuration packet carries the cyclic     Bench run ``test=one_user``: a user with zero
-      break, so symbol 1's tones carry an extra                 prefix phase step. The slope sums of the two    offset and a step of pi/4 reports a timing
-      2 pi Ncp/N step between subcarriers. Summing              symbols are kept apart and symbol 1's sum is    word near 0, bit-exact with the model.
-      both symbols' slopes biased the timing by                 rotated back by the step before vectoring.
-      half a cyclic prefix (64 samples at N = 1024).
+A1    A ranging code spans two symbols with no phase  high      Ingest turns tone p of every symbol-1 tile      Bench run ``test=one_user``: a user with zero
+      break, so symbol 1's tones carry an extra                 back by p times the step, with coefficients     offset and a step of pi/4 reports a timing
+      2 pi Ncp/N step between subcarriers. Summing              from the configuration packet, so both          word near 0, bit-exact with the model. Bench
+      both symbols' slopes biased the timing by                 symbols of a tile share one slope. The first    run ``test=workload`` finds four users per
+      half a cyclic prefix (64 samples at N = 1024).            fix, rotating only symbol 1's slope sum back,   region with the step applied in the signal.
+      The model's trials showed more: the step also             was dropped after the model's trials.
+      spreads symbol 1's energy within each tile, so
+      cancel left 57% of a user's symbol-1 power
+      behind, and none of 16 trial regions gave all
+      lost in 16 of 16 regions.
 A2    With an asynchronous reset assertion, the       medium    The reset is synchronized on assertion too.     Bench runs ``test=reset_mid`` and
       ready, valid and data outputs change at any               tone_ready and rpt_valid fall synchronously     ``test=reset_min``: ports low from the third
       time while the neighbours sample them, and a              one cycle before the internal reset asserts,    edge, no transfer during reset, a beat offered

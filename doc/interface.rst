@@ -67,9 +67,9 @@ rules*).
 Configuration packets
 ---------------------
 
-A configuration packet is exactly ten beats with ``tone_data[63]`` set on every
-beat, the start mark on the first and ``tone_last`` on the tenth. Bits that the
-table does not name are ignored.
+A configuration packet is exactly twelve beats with ``tone_data[63]`` set on
+every beat, the start mark on the first and ``tone_last`` on the twelfth. Bits
+that the table does not name are ignored.
 
 =====  ========  ============================================================
 Beat   Bits      Field
@@ -77,11 +77,16 @@ Beat   Bits      Field
 0      [14:0]    PRBS seed, bit 0 loads stage 1 of the generator
 0      [23:16]   threshold factor, unsigned, 4 integer and 4 fraction bits
 0      [26:24]   user limit, 0 to 4 (5 to 7 act as 4)
-0      [47:32]   cyclic prefix phase step, signed, in units of pi/32768
 1..9   [10:0]    start index of tile 4(n-1)
 1..9   [22:12]   start index of tile 4(n-1)+1
 1..9   [34:24]   start index of tile 4(n-1)+2
 1..9   [46:36]   start index of tile 4(n-1)+3
+10     [15:0]    C1, signed
+10     [31:16]   S1, signed
+10     [47:32]   C2, signed
+11     [15:0]    S2, signed
+11     [31:16]   C3, signed
+11     [47:32]   S3, signed
 =====  ========  ============================================================
 
 Here n is the beat number. Tile t covers the subcarriers start(t) to
@@ -89,20 +94,25 @@ start(t)+3, and tone p of the tile is subcarrier start(t)+p. The starts
 should ascend by at least four. The block does not check this, and the tone
 matching rule below gives a defined result for any map.
 
-The cyclic prefix phase step is the phase that the second symbol gains
-between adjacent subcarriers because its FFT window starts one symbol plus one
-cyclic prefix after the first one: 2 pi Ncp/N. With a cyclic prefix of N/8 it
-is pi/4, or 8192. A demapper that removes this rotation itself sends 0.
+Cp and Sp (p = 1 to 3) are the phase correction of symbol 1, in units of
+2^-14. The FFT window of the second symbol starts one symbol plus one cyclic
+prefix after the first, so tone k of symbol 1 carries an extra phase of
+2 pi k Ncp/N against symbol 0. Ingest turns tone p of every symbol-1 tile back
+by p times the step phi = 2 pi Ncp/N, which leaves both symbols of a tile with
+the same phase slope and only a constant phase between them. The MAC sends
+Cp = round(16384 cos(p phi)) and Sp = round(16384 sin(p phi)). With a cyclic
+prefix of N/8, phi is pi/4, and C1 = 11585, S1 = 11585, C2 = 0, S2 = 16384,
+C3 = -11585, S3 = 11585. A demapper that removes the rotation itself is served
+by Cp = 16384 and Sp = 0, which leave every tone exactly as it is.
 
 The block holds one configuration. A packet overwrites the fields as its
-beats arrive and makes the configuration valid when its tenth beat carries
-``tone_last``. A packet that ends early, runs past ten beats or is cut by a
+beats arrive and makes the configuration valid when its twelfth beat carries
+``tone_last``. A packet that ends early, runs past twelve beats or is cut by a
 start mark leaves the configuration invalid. After reset no configuration is
 held. While the configuration is invalid, every symbol is dropped, no region
 opens and no report is made.
 
-A region captures the seed, threshold factor, user limit and phase step when
-it opens, so a packet that arrives while older regions wait or are being
+A region captures the seed, threshold factor and user limit when it opens, so a packet that arrives while older regions wait or are being
 processed changes only the regions that open after it.
 
 Framing rules
@@ -143,6 +153,15 @@ starts at 0 in each symbol. For each tone beat with subcarrier x:
 When the symbol ends, every position from e to 143 is written as zero. A
 region with any position written as zero is flagged in all of its reports
 (bit 60). While ingest writes zeros, ``tone_ready`` may be low.
+
+A kept tone of symbol 1 at tile position p of 1 to 3 is turned back first,
+on each antenna:
+
+* I' = clamp((I Cp + Q Sp + 8192) >> 14, -2048, 2047)
+* Q' = clamp((Q Cp - I Sp + 8192) >> 14, -2048, 2047)
+
+Tones of symbol 0, tones at position 0 and zero-filled positions are written
+as they are.
 
 Every kept position is written into the four tone banks as two words, one per
 antenna. Bank p holds tone p of every tile, at word address

@@ -12,8 +12,9 @@ the interface specification (*Pokeweed-RCD interface*).
 Data flow
 ---------
 
-Ingest takes the tone stream, matches each tone to its place in the tile map
-and writes it into four tone banks, one per tone position in a tile. The
+Ingest takes the tone stream, matches each tone to its place in the tile map,
+turns the tones of the second symbol back by the cyclic prefix phase step, and
+writes them into four tone banks, one per tone position in a tile. The
 banks hold three region slots. When both symbols of a region are in, the
 detector takes the slot. A sweep reads the slot one tile per cycle and
 broadcasts each tile to ``LANES`` code lanes. Every lane generates its own
@@ -29,8 +30,8 @@ MAC.
 ==================  ====================================================================
 Unit                Job
 ==================  ====================================================================
-rcd_ingest          parses beats, decodes packets, matches tones to tiles, zero-fills
-                    missing tones, queues bank writes, frames regions
+rcd_ingest          parses beats, decodes packets, matches tones to tiles, turns symbol 1
+                    back, zero-fills missing tones, queues bank writes, frames regions
 rcd_slots           owns the three region slots and their captured configuration
 rcd_bank_port       one per tone bank: port A writes from ingest, port B reads for sweeps
                     and reads and writes for cancel
@@ -118,21 +119,13 @@ user limit allows, where nothing is written.
 Timing word
 ~~~~~~~~~~~
 
-The second symbol carries an extra phase step between subcarriers from the
-cyclic prefix (interface specification, *Configuration packets*), so its slope
-sum is rotated back by the configured step phi before the two are added. All
-rotations use one CORDIC with 16 iterations on 36-bit signed x and y and a
-16-bit angle z in units of pi/32768. The angle table is
+Ingest has already turned symbol 1 back by the cyclic prefix phase step
+(interface specification, *Tone matching and missing tones*), so both
+symbols give the same slope and their sums simply add. The CORDIC runs 16
+vectoring iterations on 36-bit signed x and y and a 16-bit angle z in units of
+pi/32768. The angle table is
 A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
 (round(atan(2^-i) / pi x 32768)).
-
-Rotation of (x, y) by angle z:
-
-#. If z > 16384: (x, y) becomes (-y, x) and z becomes z - 16384. If
-   z < -16384: (x, y) becomes (y, -x) and z becomes z + 16384.
-#. For i = 0 to 15: if z >= 0, (x, y, z) becomes
-   (x - (y >> i), y + (x >> i), z - A_i), else
-   (x + (y >> i), y - (x >> i), z + A_i).
 
 Vectoring of (x, y):
 
@@ -144,9 +137,7 @@ Vectoring of (x, y):
    (x - (y >> i), y + (x >> i), z - A_i).
 
 The timing word is the low 16 bits of z after vectoring
-V = rotate(P_0, 0) + rotate(P_1, -phi). Rotating P_0 by zero gives it the same
-CORDIC gain (about 1.647) as P_1. Every z is kept to 16 bits, two's
-complement, throughout.
+V = P_0 + P_1. Every z is kept to 16 bits, two's complement, throughout.
 
 Region sequence
 ~~~~~~~~~~~~~~~
@@ -224,7 +215,7 @@ Cycle budget
 With 12 lanes a sweep is 22 passes of about 151 cycles (1 seed load, 144
 reads, 6 drain), that is about 3,322 cycles, and 26 x 151 = 3,926 with 10
 lanes. The peak search reads 256 energies (about 260 cycles), a cancel pass
-takes 295 cycles and the CORDIC about 50. A four-user region then takes four
+takes 295 cycles and the CORDIC about 20. A four-user region then takes four
 sweeps, four peak searches, four estimate passes and the CORDIC runs, about
 15,600 cycles with 12 lanes and 18,000 with 10, against the 24,000 cycles
 (200 us) that the MAC allows so that it can answer in the next frame. The
