@@ -38,7 +38,7 @@ A1    A ranging code spans two symbols with no phase  high      Ingest turns ton
       spreads symbol 1's energy within each tile, so
       cancel left 57% of a user's symbol-1 power
       behind, and none of 16 trial regions gave all
-      lost in 16 of 16 regions.
+      four users.
 A2    With an asynchronous reset assertion, the       medium    The reset is synchronized on assertion too.     Bench runs ``test=reset_mid`` and
       ready, valid and data outputs change at any               tone_ready and rpt_valid fall synchronously     ``test=reset_min``: ports low from the third
       time while the neighbours sample them, and a              one cycle before the internal reset asserts,    edge, no transfer during reset, a beat offered
