@@ -31,9 +31,9 @@ R5    With the metric store in the north gap, its     medium    The metric store
       and it leaves two dead-end slivers.
 A1    A ranging code spans two symbols with no phase  high      Ingest turns tone p of every symbol-1 tile      Bench run ``test=one_user``: a user with zero
       break, so symbol 1's tones carry an extra                 back by p times the step, with coefficients     offset and a step of pi/4 reports a timing
-      2 pi Ncp/N step between subcarriers. Summing              from the configuration packet, so both          word near 0, bit-exact with the model. Bench
-      both symbols' slopes biased the timing by                 symbols of a tile share one slope. The first    run ``test=workload`` finds four users per
-      half a cyclic prefix (64 samples at N = 1024).            fix, rotating only symbol 1's slope sum back,   region with the step applied in the signal.
+      2 pi Ncp/N step between subcarriers. Summing              from the configuration packet, so both          word near 0, bit-exact with the model. In
+      both symbols' slopes biased the timing by                 symbols of a tile share one slope. The first    the model, 24 trial regions with the step
+      half a cyclic prefix (64 samples at N = 1024).            fix, rotating only symbol 1's slope sum back,   find 89 of 96 users, as many as with no step.
       The model's trials showed more: the step also             was dropped after the model's trials.
       spreads symbol 1's energy within each tile, so
       cancel left 57% of a user's symbol-1 power

@@ -42,7 +42,7 @@ rcd_lane            steps its PRBS, signs and sums the tile, rounds, squares, ac
 rcd_metric_store    the single-port 256x32 store, drain writes, the energy sum
 rcd_peak            reads the store, forms the threshold, picks the code
 rcd_cancel          despreads the chosen code, tile estimates, residuals, phase slope
-rcd_cordic          rotations and vectoring to the timing word
+rcd_cordic          vectoring of the slope sums to the timing word
 rcd_report          formats reports and queues them
 rcd_control         runs sweep, peak, estimate and cancel for each user, ends the region
 wrappers            rcd_sram_2p_512x32, rcd_sram_1p_256x32, rcd_clock_gate,
