@@ -1,6 +1,6 @@
 // Pokeweed-RCD ranging code detector
 module rcd #(
-  parameter int LANES = 12
+  parameter int LANES = 10
 ) (
   output logic        tone_ready,
   input  logic        tone_valid,
