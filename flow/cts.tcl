@@ -1,0 +1,109 @@
+# Clock tree, early SRAM clocks, then setup and hold repair against the built tree
+source flow/common.tcl
+load_stage 7_detail_place
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# SRAM clock pins leave the clock net while the tree is built, so that the tree doesn't balance them with the registers.
+set sram_clocks {}
+set sram_roots {}
+foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_master]] {
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend sram_clocks $iterm
+        dict set sram_roots $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# The kit's fanout limit of 8 applies to clock nets too.
+clock_tree_synthesis -buf_list $::cts_buffers -root_buf $::cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $::cts_cluster_size \
+    -sink_clustering_max_diameter $::cts_cluster_diameter \
+    -distance_between_buffers $::cts_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM clock pin joins the output of the clock buffer nearest to it among those of its own tree that switch at least
+# sram_clock_advance before the register mean. The read path and the SRAM input hold both gain from the early edge.
+proc tree_buffers {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match clk* [$inst getName]]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend found $inst
+            lappend nets [$output getNet]
+        }
+    }
+    return $found
+}
+
+set register_mean [mean_clock_arrival clk_core slow]
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach inst [tree_buffers [dict get $sram_roots $iterm]] {
+        set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        if {$arrival eq "" || $arrival > $register_mean - $::sram_clock_advance} continue
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} { set best [$inst findITerm X]; set best_distance $distance }
+    }
+    if {$best eq ""} { error "no clock buffer switches $::sram_clock_advance ns before the register mean" }
+    $iterm connect [$best getNet]
+    puts [format "%s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$best getNet] getName] [um $best_distance]]
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_sdc $::flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+
+# Setup repair can string dozens of rebuffer cells along a side path and then fail on it. We take the chains out and
+# repair once more by sizing alone. remove_buffers with no names strips every buffer, the clock tree too, so it runs only on a list.
+set chains {}
+foreach cell [get_cells -quiet rebuffer*] { lappend chains [get_full_name $cell] }
+if {[llength $chains]} {
+    remove_buffers {*}$chains
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -sequence "sizeup,swap"
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 8_cts
+save_stage 8_cts
+
+# SRAM clock arrivals against the register mean, midway between early and late
+set report [open $::build_dir/reports/8_cts_sram_clocks.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%s corner: register mean %.3f ns" $corner [mean_clock_arrival clk_core $corner]]
+    foreach iterm $sram_clocks {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner]
+        puts $report [format "  %-36s %.3f ns" $name [expr {$arrival * 1e9}]]
+    }
+}
+close $report

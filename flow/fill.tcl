@@ -1,0 +1,9 @@
+# Filler cells only; the kit's decap cells break M1.b
+source flow/common.tcl
+load_stage 10_detail_route 1
+
+filler_placement $::fill_cells
+global_connect
+check_placement
+
+save_stage 11_fill

@@ -1,0 +1,87 @@
+# Flow settings of the rcd block, by stage
+
+# Run
+set ::threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set ::build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/rcd"}]
+set ::design rcd
+set ::flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+
+# Kit
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ::bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ::metric_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set ::site CoreSite
+set ::site_width 0.48
+set ::row_height 3.78
+
+# Floorplan
+# The outline is derived from the cell area unless core_width and core_height are given (in um).
+set ::core_utilization 0.46
+set ::core_aspect 1.3
+set ::core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : ""}]
+set ::core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : ""}]
+set ::core_margin_x [expr {21 * $::site_width}]
+set ::core_margin_y [expr {3 * $::row_height}]
+
+# Bank number to core corner; the north pair in R0 and the south pair in MX, so that every pin edge faces the centre.
+set ::bank_corners {0 {south west MX} 1 {south east MX} 2 {north west R0} 3 {north east R0}}
+set ::bank_halo 10.0
+set ::metric_halo 40.0
+set ::min_row_width 10.0
+# ABC's buffers go before the area is measured; repair buffers what needs it after placement.
+set ::remove_abc_buffers 1
+
+# Pins, all on the south edge, west to east
+set ::pin_layer Metal4
+set ::pin_pitch 2.0
+set ::pin_width 0.70
+set ::pin_depth 1.00
+set ::pin_order {tone_ready tone_valid tone_last}
+for {set bit 0} {$bit < 64} {incr bit} { lappend ::pin_order "tone_data\[$bit\]" }
+lappend ::pin_order rpt_valid
+for {set bit 0} {$bit < 64} {incr bit} { lappend ::pin_order "rpt_data\[$bit\]" }
+lappend ::pin_order rpt_ready clk rst_n scan_en test_mode
+for {set bit 0} {$bit < 8} {incr bit} { lappend ::pin_order "scan_in\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend ::pin_order "scan_out\[$bit\]" }
+
+# Tracks: x on the cell grid, y on the row grid
+set ::track_pitch_x 0.48
+set ::track_pitch_y 0.42
+
+# Power grid
+set ::rail_width 0.44
+set ::top_strap_width 4.0
+set ::top_strap_pitch 75.6
+set ::top_strap_spacing 8.0
+set ::top_strap_offset 20.0
+set ::bank_strap_width 2.0
+set ::bank_strap_pitch 20.0
+set ::bank_strap_spacing 4.0
+# Assumed chip straps on TopMetal2 that feed our TopMetal1 straps, each net at this pitch
+set ::feed_pitch 150.0
+
+# Scan
+set ::scan_chains 8
+set ::scan_enable_port scan_en
+set ::scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+# First stage of the reset synchronizer; no chain may end on it.
+set ::sync_first_stage {u_reset_sync.meta_n*}
+
+# Placement
+set ::place_density 0.60
+set ::setup_margin 0.05
+set ::hold_margin 0.10
+
+# Clock tree
+set ::cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set ::cts_root_buffer sg13g2_buf_16
+set ::cts_cluster_size 8
+set ::cts_cluster_diameter 60
+set ::cts_buffer_distance 100
+set ::sram_clock_advance 0.30
+
+# Routing
+set ::signal_layers Metal2-Metal5
+set ::layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,243 @@
+# Holds a placed rcd database and the flow settings to the floorplan, scan and constraint targets
+source flow/common.tcl
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_scan_stitch"}]
+load_stage $stage
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc verdict {name ok detail} {
+    puts [format "%-6s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr ::failures }
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set grid [$tech getManufacturingGrid]
+
+# Utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+# The target holds at the floorplan, with the synthesized cells at their scan size; placement buffers come on top.
+set property [odb::dbDoubleProperty_find $block start_utilization]
+set start [expr {$property eq "NULL" ? -1 : [$property getValue]}]
+verdict utilization [expr {abs($start - 100 * $::core_utilization) <= 1.0}] \
+    [format "%.1f%% at the floorplan, %.1f%% now (cells %.0f, macros %.0f, core %.0f um2)" $start $utilization $cell_area $macro_area $core_area]
+
+# Macros: count, grid, orientation, corner and overlaps
+set banks [masters_named $::bank_master]
+set metrics [masters_named $::metric_master]
+verdict macro_count [expr {[llength $banks] == 4 && [llength $metrics] == 1}] "[llength $banks] banks, [llength $metrics] metric store"
+set macros [concat $banks $metrics]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    verdict macro_legal [expr {$on_grid && $inside && $fixed && [$inst getOrient] in {R0 MX MY R180}}] \
+        "$name at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient], grid $on_grid, inside $inside, fixed $fixed"
+}
+foreach inst $banks {
+    regexp {u_bank_(\d+)} [$inst getName] -> number
+    lassign [dict get $::bank_corners $number] vertical horizontal orient
+    set box [$inst getBBox]
+    set x_ok [expr {$horizontal eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+    set y_ok [expr {$vertical eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+    verdict bank_corner [expr {$x_ok && $y_ok && [$inst getOrient] eq $orient}] \
+        "bank $number $vertical $horizontal [$inst getOrient], flush x $x_ok y $y_ok"
+}
+foreach inst $metrics {
+    set box [$inst getBBox]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set offset [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]
+    verdict metric_place [expr {[$box xMin] == [$core xMin] && $offset <= [dbu $::row_height] && [$inst getOrient] eq "R0"}] \
+        "west edge, [format %.2f [um $offset]] um from mid-height, [$inst getOrient]"
+}
+set overlaps 0
+foreach a $macros {
+    foreach b $macros {
+        if {$a eq $b} continue
+        set p [$a getBBox]
+        set q [$b getBBox]
+        if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} { incr overlaps }
+    }
+}
+verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+
+# Halos: no row and no cell inside a macro's keep-out
+set intrusions 0
+set cells_inside 0
+foreach inst $macros {
+    set halo [dbu [expr {$inst in $metrics ? $::metric_halo : $::bank_halo}]]
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] < $x2 && $x1 < [$r xMax] && [$r yMin] < $y2 && $y1 < [$r yMax]} { incr intrusions }
+    }
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+        set c [$cell getBBox]
+        if {[$c xMin] < $x2 && $x1 < [$c xMax] && [$c yMin] < $y2 && $y1 < [$c yMax]} { incr cells_inside }
+    }
+}
+verdict halos [expr {$intrusions == 0 && $cells_inside == 0}] \
+    "$intrusions rows and $cells_inside cells in keep-outs (banks $::bank_halo um, metric store $::metric_halo um)"
+
+# Pins: side, order, pitch, layer and grid
+set pin_tech_layer [$tech findLayer $::pin_layer]
+set pin_problems {}
+set previous ""
+set index 0
+set centres {}
+foreach name $::pin_order {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { lappend pin_problems "$name missing"; continue }
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} { lappend pin_problems "$name has [llength $pins] pins"; continue }
+    set boxes [[lindex $pins 0] getBoxes]
+    set box [lindex $boxes 0]
+    if {[llength $boxes] != 1 || [$box getTechLayer] ne $pin_tech_layer} { lappend pin_problems "$name not one $::pin_layer box" }
+    if {[$box yMin] != [$die yMin]} { lappend pin_problems "$name off the south edge" }
+    foreach edge [list [$box xMin] [$box xMax] [$box yMax]] {
+        if {$edge % $grid} { lappend pin_problems "$name off the manufacturing grid" }
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$previous ne "" && $centre - $previous != [dbu $::pin_pitch]} {
+        lappend pin_problems "$name [um [expr {$centre - $previous}]] um after the pin before"
+    }
+    set previous $centre
+    lappend centres $centre
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports } }
+verdict pin_count [expr {$signal_ports == 153 && [llength $::pin_order] == 153}] \
+    "$signal_ports signal ports, [llength $::pin_order] in the pin order"
+verdict pin_placement [expr {[llength $pin_problems] == 0}] \
+    [expr {[llength $pin_problems] ? [join [lrange $pin_problems 0 4] "; "] : "south edge, west to east, [format %.3f $::pin_pitch] um pitch, $::pin_layer"}]
+set gap_left 0
+set gap_right [$core xMax]
+foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$box yMin] != [$core yMin]} continue
+    if {[$box xMin] == [$core xMin]} { set gap_left [$box xMax] } else { set gap_right [$box xMin] }
+}
+set group_middle [expr {([lindex $centres 0] + [lindex $centres end]) / 2}]
+set gap_middle [expr {($gap_left + $gap_right) / 2}]
+verdict pin_centring [expr {abs($group_middle - $gap_middle) <= [dbu $::track_pitch_x] && [lindex $centres 0] > $gap_left && [lindex $centres end] < $gap_right}] \
+    [format "group %.2f to %.2f um, gap %.2f to %.2f um" [um [lindex $centres 0]] [um [lindex $centres end]] [um $gap_left] [um $gap_right]]
+
+# Scan chains, traced from each scan_in through SCD and Q
+set scan_flops {}
+foreach inst [$block getInsts] { if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 } }
+set lengths {}
+set chain_problems {}
+for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    while {$net ne "NULL"} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        if {[dict get $scan_flops [$next getName]]} { lappend chain_problems "loop at [$next getName]"; break }
+        dict set scan_flops [$next getName] 1
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$last eq "" || [$out getNet] ne [[$last findITerm Q] getNet]} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
+    if {$last ne "" && [string match $::sync_first_stage [$last getName]]} { lappend chain_problems "chain $chain ends on [$last getName]" }
+    lappend lengths $length
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict scan_chains [expr {[llength $chain_problems] == 0 && $unchained == 0 && $longest - $shortest <= 1 && $shortest > 0}] \
+    "lengths $lengths, $unchained scan flops outside the chains [join $chain_problems {; }]"
+set first_stage 0
+foreach name [dict keys $scan_flops] { if {[string match $::sync_first_stage $name]} { incr first_stage } }
+verdict sync_first_stage [expr {$first_stage == 1}] "$first_stage flop named $::sync_first_stage"
+
+# Routing layers and supply layers
+set topmetal2 [$tech findLayer TopMetal2]
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] { foreach wire [$swire getWires] { if {[$wire getTechLayer] eq $topmetal2} { incr shapes } } }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] { foreach box [$pin getBoxes] { if {[$box getTechLayer] eq $topmetal2} { incr shapes } } }
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level < 2 || $level > 5} { incr shapes }
+    }
+}
+verdict routing_layers [expr {$::signal_layers eq "Metal2-Metal5" && $shapes == 0 && [$pin_tech_layer getRoutingLevel] >= 2 && [$pin_tech_layer getRoutingLevel] <= 5}] \
+    "signals $::signal_layers, pins on $::pin_layer, $shapes shapes on TopMetal2 or signal wires outside Metal2 to Metal5"
+
+# Broadcast copies in the synthesized netlist and in this database
+set netlist [open $::build_dir/1_synth.v]
+set synthesized {}
+set groups {}
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*sg13g2_\w*df\w*\s+\\(\S*u_broadcast\S*\.tile_q\S*)} $line -> name]} {
+        dict set synthesized $name 1
+        regexp {^(.*u_broadcast)} $name -> group
+        dict set groups $group 1
+    }
+}
+close $netlist
+set placed 0
+foreach inst [$block getInsts] {
+    if {[string match *u_broadcast*.tile_q* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { incr placed }
+}
+set expected [expr {[dict size $groups] * 96}]
+verdict broadcast_copies [expr {$expected > 0 && [dict size $synthesized] == $expected && $placed == $expected}] \
+    "[dict size $synthesized] flops synthesized, $placed in the database, [dict size $groups] groups x 96 = $expected"
+
+# Supplies
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} { incr floating }
+    }
+}
+verdict supply_pins [expr {$floating == 0}] "$floating supply pins off VDD/VSS"
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    verdict power_grid_$net $ok [expr {$ok ? "connected" : $message}]
+}
+
+# Constraints: unconstrained endpoints, missing clocks and delays, loops
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [sta::redirect_string_end]
+verdict check_setup [expr {[string trim $setup_report] eq ""}] [string range [string trim $setup_report] 0 300]
+
+puts "$failures checks failed"
+if {$failures} { exit 1 }

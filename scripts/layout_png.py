@@ -1,0 +1,90 @@
+"""Small PNG picture of a placed or routed rcd database: openroad -python scripts/layout_png.py IN.odb OUT.png"""
+import struct
+import sys
+import zlib
+
+from openroad import Design, Tech
+
+source, target = sys.argv[1], sys.argv[2]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+
+WIDTH = 640
+die = block.getDieArea()
+scale = WIDTH / die.dx()
+height = int(die.dy() * scale) + 1
+pixels = [[0] * WIDTH for _ in range(height)]
+density = [[0.0] * WIDTH for _ in range(height)]
+
+# Palette: background, core, macro, pin, supply strap, then ten shades of cell density
+palette = [(16, 16, 24), (40, 40, 60), (200, 170, 60), (240, 40, 40), (60, 160, 220)]
+palette += [(30 + 20 * step, 60 + 18 * step, 40 + 8 * step) for step in range(10)]
+
+
+def fill(box, colour):
+    x1 = max(0, int(box.xMin() * scale))
+    x2 = min(WIDTH - 1, int(box.xMax() * scale))
+    y1 = max(0, int(box.yMin() * scale))
+    y2 = min(height - 1, int(box.yMax() * scale))
+    for y in range(y1, y2 + 1):
+        row = pixels[height - 1 - y]
+        for x in range(x1, x2 + 1):
+            row[x] = colour
+
+
+fill(block.getCoreArea(), 1)
+
+# Cell density, then macros on top
+pixel_area = (1 / scale) ** 2
+for inst in block.getInsts():
+    master = inst.getMaster()
+    box = inst.getBBox()
+    if master.isBlock():
+        continue
+    x = min(WIDTH - 1, int((box.xMin() + box.xMax()) / 2 * scale))
+    y = min(height - 1, int((box.yMin() + box.yMax()) / 2 * scale))
+    density[height - 1 - y][x] += master.getWidth() * master.getHeight() / pixel_area
+for y in range(height):
+    for x in range(WIDTH):
+        if density[y][x] > 0:
+            pixels[y][x] = 5 + min(9, int(density[y][x] * 10))
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        fill(inst.getBBox(), 2)
+
+# TopMetal1 supply straps, and the pins drawn larger than life
+for net in block.getNets():
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if not wire.isVia() and wire.getTechLayer().getName() == "TopMetal1":
+                box = wire
+                x = int((box.xMin() + box.xMax()) / 2 * scale)
+                for y in range(int(box.yMin() * scale), min(height, int(box.yMax() * scale))):
+                    if y % 4 == 0:
+                        pixels[height - 1 - y][x] = 4
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            x = int((box.xMin() + box.xMax()) / 2 * scale)
+            for y in range(height - 6, height):
+                pixels[y][x] = 3
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+image = b"\x89PNG\r\n\x1a\n"
+image += chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 3, 0, 0, 0))
+image += chunk(b"PLTE", b"".join(bytes(colour) for colour in palette))
+image += chunk(b"IDAT", zlib.compress(raw, 9))
+image += chunk(b"IEND", b"")
+with open(target, "wb") as handle:
+    handle.write(image)
+print(f"{target}: {len(image)} bytes, {WIDTH} x {height} pixels")
+if len(image) > 200_000:
+    sys.exit(f"{target} is over 200 kB")

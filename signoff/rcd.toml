@@ -1,0 +1,44 @@
+# Pokeweed-RCD sign-off configuration
+include = "signoff/rcd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rcd/1_synth.v"
+odb = "build/rcd/final.odb"
+gds = "build/rcd/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# reset input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous in service and enters the two-stage synchronizer of rcd_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
