@@ -292,8 +292,8 @@ reset. After reset, ingest drops beats until the next start mark (framing rule
 waiting in the queue is lost, and the MAC sees no end-of-region report for
 regions that were open.
 
-After power-up, the outputs are unknown until the third edge with ``rst_n``
-low.
+After power-up, ``tone_ready`` and ``rpt_valid`` are unknown until the third
+edge with ``rst_n`` low, and ``scan_out`` until the block leaves reset.
 
 Test
 ----
