@@ -391,6 +391,13 @@ def build_short_region(name):
     symbols = region_symbols(rng, config, users, fill_band=False)
     entries += region_entries(symbols)
     notes.append(user_note(4, users, ", ranging tones only"))
+
+    users = ladder_users(rng, (17, 104), (1000, 700))
+    symbols = region_symbols(rng, config, users)
+    entries += symbol_entries(symbols[0], 0)
+    entries += symbol_entries(symbols[1], 1, skip=set(range(subcarriers[143], USED_BAND[1] + 1)))
+    notes.append(user_note(5, users, ", symbol 1 ends one tone early, so only its last "
+                                     "position is written as zero"))
     write_case(name, entries, notes)
 
 
@@ -640,6 +647,12 @@ def build_framing(name):
     users, region = symbols((39, 40))
     entries += region_entries(region)
     notes.append(user_note(2, users))
+
+    users, region = symbols((41, 42))
+    entries += symbol_entries(region[0], 0)
+    entries += junk_entries(rng, 8) + junk_entries(rng, 8, config_kind=True)
+    entries += symbol_entries(region[1], 1)
+    notes.append(user_note(3, users, ", unmarked beats between symbol 0 and symbol 1 are dropped"))
     write_case(name, entries, notes)
 
 
