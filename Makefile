@@ -24,15 +24,15 @@ define run_stage
 	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan clean
+.PHONY: synth floorplan place cts route final gds views eco ci-flow check-floorplan clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
 place: $(BUILD)/7_detail_place.odb
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/10_detail_route.odb
-final: $(BUILD)/12_final.odb
-gds: $(BUILD)/12_final.gds
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD)/1_synth.v: $(wildcard $(RTL_DIR)/*.sv) flow/config.mk
 	@mkdir -p $(BUILD)/logs
@@ -71,12 +71,33 @@ $(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl 
 $(BUILD)/11_fill.odb: $(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
 	$(call run_stage,fill)
 
-$(BUILD)/12_final.odb: $(BUILD)/11_fill.odb flow/final.tcl $(FLOW_COMMON)
+# The final stage also writes 12_final.odb, 12_final.def, final.v and 12_final.spef.
+$(BUILD)/final.odb: $(BUILD)/11_fill.odb flow/final.tcl $(FLOW_COMMON)
 	$(call run_stage,final)
 
-$(BUILD)/12_final.gds: $(BUILD)/12_final.odb flow/gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/12_final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
-	cp $@ $(BUILD)/final.gds
+
+# Hand-off views
+VIEWS = $(BUILD)/views
+
+views: $(VIEWS)/rcd.gds $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
+
+$(VIEWS)/rcd.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call run_stage,views)
+
+$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc flow/timing_model.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
+
+# Metal-only ECO on the final database
+eco: $(BUILD)/13_eco.odb
+
+$(BUILD)/13_eco.odb: $(BUILD)/final.odb $(VIEWS)/rcd_func.sdc flow/eco.tcl $(FLOW_COMMON)
+	$(call run_stage,eco)
 
 # CI: synthesis through global placement and scan stitching, then the floorplan, scan and constraint checks
 ci-flow: $(BUILD)/6_scan_stitch.odb
@@ -104,3 +125,38 @@ scan-shift:
 
 fourstate:
 	scripts/fourstate.sh $(FOURSTATE_NETLIST)
+
+# CI and sign-off
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-check bench function early signoff clock-report
+
+model-check:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/rcd.toml --only design,bench -j 4 --out build/signoff/bench
+
+function:
+	signoff run signoff/rcd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: $(BUILD)/6_scan_stitch.odb
+	signoff run signoff/rcd.toml --early $(BUILD)/6_scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+ci: model-check function ci-flow early
+
+clock-report: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	CHECK_STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+# The whole sign-off: the command, then our own checks on the final layout.
+# Every part runs, and the target fails if any part failed.
+signoff: gds
+	status=0; \
+	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd || status=1; \
+	CHECK_STAGE=final $(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) fourstate || status=1; \
+	exit $$status
+# end of CI and sign-off

@@ -1,0 +1,37 @@
+Pokeweed-RCD runs
+=================
+
+One row per run of the flow that decided something. Timing is func mode at the
+slow corner (setup) and the fast corner (hold), from the flow's own reports
+unless the row says sign-off. Area is the standard-cell area without fill.
+A record of each run sits beside this table.
+
+========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
+Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)   Record
+========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
+1         (a)       CTS          -0.47      n/a         n/a        n/a       n/a    819,867 (b)  ``run1_first_placement.rst``
+2         708d1db   placement    -0.088     -0.09       n/a        n/a       n/a    790,042 (b)  ``run2_twelve_lanes.rst``
+2         708d1db   CTS          +0.025     0.00        +0.100     n/a       n/a    n/a          ``run2_twelve_lanes.rst``
+2         708d1db   global rt    -0.90      -107.35     +0.012     0         n/a    n/a          ``run2_twelve_lanes.rst``
+========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
+
+(a) RTL of the control author's first complete version, before the commit of
+the RTL. It differs from 708d1db in ingest only.
+(b) Synthesized cell area with the scan flops at their scan size, before
+placement buffers.
+
+Cell counts by ``LANES``
+------------------------
+
+The plan asks for the ``LANES`` value (10 to 16) whose placed design comes
+nearest to the planned 32,000 cells. Every value lies above it, because the
+units around the lanes came out larger than the plan assumed (ingest with its
+turn-back multipliers about 14,000 cells, cancel about 8,800), so the smallest
+value was taken.
+
+======  ==========================  ===============================  =========================
+LANES   Synthesized cells           Without ABC buffers              Run
+======  ==========================  ===============================  =========================
+12      114,602                     56,277                           1
+12      109,180                     53,597                           2
+======  ==========================  ===============================  =========================
