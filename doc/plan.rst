@@ -222,3 +222,90 @@ sweeps, four peak searches, four estimate passes and the CORDIC runs, about
 budget holds for a region that finds the detector idle. Ranging regions come
 once a frame (5 ms, 600,000 cycles), so a region waits behind another only in
 a burst.
+
+Clocking and reset
+------------------
+
+``clk_core`` is the only functional clock. Every register is on one tree
+built from the ``clk`` pin, with a clock gate (``rcd_clock_gate`` on
+sg13g2_slgcp_1) for each lane, for the cancel unit and for the CORDIC. A lane
+gate is open while its lane holds a code below 256 in the current pass, from
+the seed load to the end of the drain. The gates' test enable is ``scan_en``,
+so shift reaches every flop.
+
+The SRAM clock pins are tapped from the tree ahead of the registers. The read
+path from a tone bank to its output register leaves little room: with the
+macro's 6.86 ns at the slow corner and 5% derate (7.20 ns), 0.25 ns of
+uncertainty and 0.35 ns of setup, 0.53 ns remain for the wire and the enable
+mux. An SRAM clock 0.25 to 0.5 ns ahead of the register mean adds that much.
+The same lead helps the macro inputs, which need 0.85 to 1.09 ns of hold at
+the slow corner. Hold repair covers what the lead does not.
+
+``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
+directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
+through their D inputs, and two more flops later it becomes the internal
+asynchronous reset of every other register (interface specification,
+*Reset*). With ``test_mode`` high, ``rst_n`` drives both directly.
+
+=======  ====================  =========  =======  ==================
+Mode     Clock (period, ns)    test_mode  scan_en  rst_n
+=======  ====================  =========  =======  ==================
+func     clk_core, 8.333       0          0        free, asynchronous
+shift    clk_scan, 40          1          1        1
+capture  clk_scan, 40          1          0        free, timed
+=======  ====================  =========  =======  ==================
+
+Scan uses mux-D flops (sg13g2_sdfrbp and sg13g2_sdfrbpq) in eight chains of
+equal length, swapped in before the power grid and stitched by location after
+global placement. No chain ends on the synchronizer's first stage.
+
+Floorplan
+---------
+
+Sizes come from the measured synthesis of the ten-lane RTL (commit 11bf435).
+
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+Standard cells, scan flops         790,042 um2
+at their scan size
+Macros                             4 x 150,650 + 49,490 = 652,090 um2
+Core at 46%                        1,442,132 / 0.46 = 3.135 mm2
+Core                               2018.88 x 1553.58 um (1.30:1)
+Die                                2039.04 x 1576.26 um
+Core inset                         10.08 um (21 sites) in x, 11.34 um (3 rows)
+                                   in y
+Pin group                          153 pins on a 2 um pitch, 304 um
+South gap between the banks        2018.88 - 2 x 685.49 = 647.9 um
+=================================  ===========================================
+
+The four tone banks (685.5 x 219.8 um) sit in the core's corners, flush with
+its edges. Their pins are on one long edge, so the southern pair is placed in
+MX and the northern pair in R0, and every pin edge faces the central band.
+Bank 0 is south-west, 1 south-east, 2 north-west and 3 north-east. The metric
+store (416.6 x 118.8 um) sits against the west edge at mid-height, in R0, with
+a 40 um halo. The banks have 10 um halos, which keeps their output registers
+close to the DOUT pins and leaves room for pin escape. Macros are placed only
+in R0, MX, MY or R180, so their Metal4 supply pins stay vertical.
+
+The pin group is centred in the south gap on Metal4, which keeps it off the
+Metal2 that the cells use. Ingest and slot control are pulled towards the
+tone pins and the report queue towards the report pins by the placer's own
+wire length, not by fences. The lanes and their broadcast copies fill the
+centre, and no signal crosses an SRAM: the router sees no Metal4 or Metal5
+capacity over them, and Metal2 and Metal3 are in their obstructions.
+
+Power grid
+----------
+
+Metal1 rails run under every row and climb by via stacks to vertical
+TopMetal1 straps, 4.0 um wide, a VDD and a VSS in every 75.6 um, 8 um apart.
+These straps are the block's supply pins. Over the SRAMs, Metal5 straps
+(2.0 um at a 20 um pitch) cross the macros' Metal4 supply pins and join
+TopMetal1. The 20 um pitch crosses the VDD! shapes of a tone bank, most of
+which stop 47 um short of its pin edge. We dropped Metal5 straps over the
+logic: running parallel to the Metal1 rails they could not feed them, and they
+blocked the rails' via stacks to TopMetal1. TopMetal2 is never drawn. The
+static drop is taken with feed points where the chip's TopMetal2 straps are
+assumed to cross ours, every 150 um for each net (integration notes,
+*Supply*), and must stay within 3% on each rail.

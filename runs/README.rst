@@ -9,14 +9,15 @@ A record of each run sits beside this table.
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)   Record
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
+1         (a)       placement    -0.079     -0.18       n/a        n/a       n/a    819,867 (b)  ``run1_first_placement.rst``
 1         (a)       CTS          -0.47      n/a         n/a        n/a       n/a    819,867 (b)  ``run1_first_placement.rst``
-2         708d1db   placement    -0.088     -0.09       n/a        n/a       n/a    790,042 (b)  ``run2_twelve_lanes.rst``
-2         708d1db   CTS          +0.025     0.00        +0.100     n/a       n/a    n/a          ``run2_twelve_lanes.rst``
-2         708d1db   global rt    -0.90      -107.35     +0.012     0         n/a    n/a          ``run2_twelve_lanes.rst``
+2         11bf435   placement    -0.088     -0.09       n/a        n/a       n/a    790,042 (b)  ``run2_ten_lanes.rst``    
+2         11bf435   CTS          +0.025     0.00        +0.100     n/a       n/a    n/a          ``run2_ten_lanes.rst``    
+2         11bf435   global rt    -0.90      -107.35     +0.012     0         n/a    n/a          ``run2_ten_lanes.rst``    
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
-(a) RTL of the control author's first complete version, before the commit of
-the RTL. It differs from 708d1db in ingest only.
+(a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
+which differs from it in ingest only.
 (b) Synthesized cell area with the scan flops at their scan size, before
 placement buffers.
 
@@ -33,5 +34,5 @@ value was taken.
 LANES   Synthesized cells           Without ABC buffers              Run
 ======  ==========================  ===============================  =========================
 12      114,602                     56,277                           1
-12      109,180                     53,597                           2
+10      109,180                     53,597                           2
 ======  ==========================  ===============================  =========================
