@@ -309,3 +309,60 @@ blocked the rails' via stacks to TopMetal1. TopMetal2 is never drawn. The
 static drop is taken with feed points where the chip's TopMetal2 straps are
 assumed to cross ours, every 150 um for each net (integration notes,
 *Supply*), and must stay within 3% on each rail.
+
+Verification
+------------
+
+The reference model in ``model/`` follows the *Arithmetic* section and the
+interface specification step by step, at transaction level. Its generator
+writes the bench cases into ``tests/cases/``, and ``model/test_model.py``
+checks the model itself (PRBS bits, vectoring, the full-scale tile, turn-back,
+packets and framing). The testbench was written from the two specifications
+by someone other than the RTL's authors. It drives the ports only and
+compares every report word, in order.
+
+=================  ==================================================================
+Bench run          What it sends
+=================  ==================================================================
+workload           eight four-user regions with the cyclic prefix step, region
+                   starts 20,000 cycles apart; prints ``FIGURE region_cycles``
+one_user           single users with a known offset, and one with zero offset and
+                   a step of pi/4
+no_user            noise only, and a region with user limit 0
+config_change      packets between regions, a packet between the symbols of a
+                   region, a short packet
+backpressure       regions back to back with random ``tone_valid`` gaps and
+                   ``rpt_ready`` stalls, so slots fill and ``tone_ready`` falls
+short_region       missing tones at the start, middle and end of symbols, cut
+                   symbols, a missing symbol 1
+edges              the full-scale all-minus tile, rounding ties, residual,
+                   turn-back and energy saturation
+code_edges         users on codes 0 to 7 and 255
+reset_mid          resets inside a symbol, a packet, processing and a full queue
+reset_min          resets of exactly 4 cycles, the first from a random state
+framing            resets inside a packet and symbol 1, marked beats inside a
+                   symbol, junk between units
+=================  ==================================================================
+
+Assertions in ``rcd_bank_port`` check in every run that port B never reads and
+writes in one cycle, never writes outside the slot in process, and that ports
+A and B never share a slot.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The timing estimate uses products of single tones, so a second user's terms
+  do not cancel. In the model, one user is estimated within 0.34 samples, but
+  with a second user 3.5 dB weaker the error reaches 11 samples.
+* Cancelling a code removes its tile means, which takes part of a weaker
+  user's energy along on tiles whose chip patterns match. In the workload the
+  model finds 29 of 32 placed users, and a residue code wins the fourth place
+  in three regions. Both figures are the specified arithmetic, which the RTL
+  matches bit for bit.
+* The bench does not check when ``tone_ready`` may be low outside reset. A
+  mutant that makes each dropped beat between two symbols take two cycles
+  survives for that reason.
+* The RTL's assertions are enabled once the synchronized reset is released, not
+  once a reset has been seen. An RTL simulation that starts from random state
+  without any reset can fire them falsely. The sign-off's RTL runs start from
+  zero and its netlist runs carry no assertions.
