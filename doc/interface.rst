@@ -118,21 +118,28 @@ processed changes only the regions that open after it.
 Framing rules
 -------------
 
-Ingest follows the start marks and ``tone_last``.
+Ingest follows the start marks and ``tone_last``. The first beat of a unit
+sets its kind, so bit 63 of the unmarked beats after it is ignored until the
+unit ends. Unmarked beats outside a unit are dropped.
 
 #. After reset, ingest drops every beat until a beat with the start mark.
 #. A marked configuration beat starts a packet.
 #. A marked tone beat with symbol bit 0 opens a region. It needs a valid
    configuration and a free region slot. Without a valid configuration the
-   symbol is dropped. Without a free slot the beat waits (``tone_ready`` stays
-   low) until a slot frees.
+   symbol is dropped. Without a free slot the beat is still transferred,
+   because ``tone_ready`` is a register and cannot see which beat comes next.
+   It waits inside ingest, ``tone_ready`` falls after that edge, and no
+   further beat is taken until a slot frees.
 #. After symbol 0 ends, the next marked beat must be a tone beat with symbol
    bit 1. Unmarked beats in between are dropped.
 #. A marked beat of any other kind at that point (a packet or a symbol 0)
    closes the open region as if its symbol 1 had arrived with no tones, and is
    then taken as a new start.
-#. A marked beat inside a symbol or packet ends that unit as if ``tone_last``
-   had come on the beat before it, and is then taken as a new start.
+#. A marked beat inside a symbol ends that symbol as if ``tone_last`` had come
+   on the beat before it, and is then taken as a new start. A marked beat
+   inside a packet ends the packet, which leaves the configuration invalid
+   (only a ``tone_last`` on the twelfth beat makes a packet valid), and is
+   then taken as a new start.
 #. A marked tone beat with symbol bit 1 while no region is open is dropped,
    with the rest of its symbol.
 
@@ -235,6 +242,8 @@ falls. No report is lost or reordered under back-pressure.
 A region that finds the detector idle is reported within the cycle budget of
 the plan (section *Cycle budget*), counted from the handshake of its last tone
 beat to the handshake of its end-of-region report, with ``rpt_ready`` high.
+A region whose symbol 1 never starts closes only at the next marked beat
+(framing rule 5), and the budget then counts from that beat.
 
 Shared resources
 ----------------
@@ -284,10 +293,13 @@ Edge of ``clk`` after ``rst_n`` moves           Effect
 The minimum reset length is 4 cycles of ``clk``, with the clock running. A
 reset clears the configuration, every region slot, the report queue and the
 region number. The contents of the tone banks and the metric store are kept
-but never read before they are written again. Until its third edge after
-``rst_n`` falls, a report or tone beat can still be transferred normally. The
-block accepts no beat and offers no report from that edge until it leaves
-reset. After reset, ingest drops beats until the next start mark (framing rule
+but never read before they are written again. The last transfer on either
+port can take place on the third edge after ``rst_n`` falls, and the reset
+then discards what ingest took on that edge. From the fourth edge on, no
+transfer takes place until ``tone_ready`` or ``rpt_valid`` rises again, after
+the block has left reset (table above). The ready and valid
+registers are held by the internal reset too, so they stay low until the
+block has left reset. After reset, ingest drops beats until the next start mark (framing rule
 1), so the demapper need not be reset with the block. A report that was
 waiting in the queue is lost, and the MAC sees no end-of-region report for
 regions that were open.

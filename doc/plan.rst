@@ -78,7 +78,7 @@ bank p:
 * tile sum: T = sum over p of c(4t+p) x_p, separately for I and Q (15 bits,
   -8192 to +8192)
 * rounded sum: R = clamp((T + 8) >> 4, -512, 511), separately for I and Q
-* energy term: R_I^2 + R_Q^2 (at most 522,242)
+* energy term: R_I^2 + R_Q^2 (at most 524,288, when both R are -512)
 * code energy: E(k) = min(sum of all 144 terms, 2^24 - 1)
 
 The sum runs over 36 tiles, two symbols and two antennas. Accumulating with
@@ -103,7 +103,7 @@ Estimate, residual and slope
 
 For the chosen code, every tile t, symbol s and antenna a, with tones x_p:
 
-* despread tones: d_p = c(4t+p) x_p (13 bits, -2047 to +2048)
+* despread tones: d_p = c(4t+p) x_p (13 bits, -2048 to +2048)
 * tile sum: T = d_0 + d_1 + d_2 + d_3 (15 bits)
 * estimate: E = (T + 2) >> 2 (13 bits, -2048 to +2048)
 * residual: r_p = clamp(x_p - c(4t+p) E, -2048, 2047), for I and Q
@@ -244,7 +244,8 @@ the slow corner. Hold repair covers what the lead does not.
 ``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
 directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
 through their D inputs, and two more flops later it becomes the internal
-asynchronous reset of every other register (interface specification,
+asynchronous reset of every register, these two included, so they stay low
+until the internal reset is released (interface specification,
 *Reset*). With ``test_mode`` high, ``rst_n`` drives both directly.
 
 =======  ====================  =========  =======  ==================
@@ -263,6 +264,9 @@ Floorplan
 ---------
 
 Sizes come from the measured synthesis of the ten-lane RTL (commit 11bf435).
+The RTL is frozen at that commit (RTL freeze), and the flow uses the outline
+below as fixed. After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
 
 =================================  ===========================================
 Item                               Value
