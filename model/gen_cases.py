@@ -326,6 +326,19 @@ def build_config_change(name):
     users = ladder_users(rng, (61, 62), (900, 600))
     entries += region_entries(region_symbols(rng, first, users))
     notes.append(user_note(4, users, ", first configuration again"))
+
+    unfinished = packet_entries(second)
+    unfinished[-1] = ("beat", 0, unfinished[-1][2])
+    entries += unfinished
+    users = ladder_users(rng, (63, 64), (1000, 600))
+    entries += region_entries(region_symbols(rng, second, users, cp_samples=cp_samples))
+    notes.append("twelve beats without tone_last, then a marked symbol 0, "
+                 "so the configuration is invalid and the region is dropped")
+
+    entries += packet_entries(second)
+    users = ladder_users(rng, (65, 66), (1000, 600))
+    entries += region_entries(region_symbols(rng, second, users, cp_samples=cp_samples))
+    notes.append(user_note(5, users, ", second configuration again"))
     write_case(name, entries, notes)
 
 
@@ -465,6 +478,30 @@ def nudge_tile_sum(symbols, config, chips, tile, symbol, antenna, part, residue,
     symbols[symbol][subcarrier] = tuple(tuple(value) for value in antennas)
 
 
+def set_tile_sum(symbols, config, chips, tile, total):
+    """Full-scale tones of one tile whose despread sum is total, in both symbols and antennas."""
+    positions = range(4 * tile, 4 * tile + 4)
+    left = -total
+    for position in positions:
+        limit = -model.TONE_MIN if chips[position] > 0 else model.TONE_MAX
+        size = min(limit, left)
+        value = -chips[position] * size
+        left -= size
+        set_position(symbols, config, position, (value, value))
+    assert left == 0, (tile, total)
+
+
+def full_scale_terms(config, symbols, code):
+    chips = model.code_chips(config["seed"])[code]
+    largest = 2 * model.ROUNDED_MIN ** 2
+    count = 0
+    for symbol_tones in ingested_tones(config, symbols):
+        for tones in symbol_tones:
+            for tile in range(model.NUM_TILES):
+                count += model.energy_term(*model.tile_sum(tones, chips, tile)) == largest
+    return count
+
+
 def build_edges(name):
     rng = random.Random(1007)
     entries = []
@@ -532,6 +569,27 @@ def build_edges(name):
     notes.append(user_note(4, users, ", cp step %d, full-scale symbol-1 tones of code 90 "
                                      "in four tiles" % CP_STEP))
     notes.append("  " + coverage_note(config, symbols, 90))
+
+    config = make_config(rng, factor=0x20, limit=2, cp_step=0)
+    chips_by_code = model.code_chips(config["seed"])
+    code = next(code for code in range(256)
+                if all(any(set(tile_chips(chips_by_code[code], tile)) == {chip}
+                           for tile in range(model.NUM_TILES)) for chip in (-1, 1)))
+    chips = chips_by_code[code]
+    minus_tile = next(tile for tile in range(model.NUM_TILES) if set(tile_chips(chips, tile)) == {-1})
+    plus_tile = next(tile for tile in range(model.NUM_TILES) if set(tile_chips(chips, tile)) == {1})
+    mixed_tiles = [tile for tile in range(model.NUM_TILES) if len(set(tile_chips(chips, tile))) == 2]
+    users = ladder_users(rng, (code, (code + 50) % 256), (500, 350))
+    symbols = region_symbols(rng, config, users, cp_samples=0)
+    sums = ((minus_tile, -8188), (plus_tile, -8192), (mixed_tiles[0], -8185), (mixed_tiles[-1], -8184))
+    for tile, total in sums:
+        set_tile_sum(symbols, config, chips, tile, total)
+    entries += packet_entries(config) + region_entries(symbols)
+    notes.append(user_note(5, users, ", tile sums of code %d at %d, %d, %d and %d in tiles %d, %d, %d "
+                                     "and %d" % ((code,) + tuple(total for _, total in sums)
+                                                 + tuple(tile for tile, _ in sums))))
+    notes.append("  code %d: %d energy terms of %d" % (code, full_scale_terms(config, symbols, code),
+                                                      2 * model.ROUNDED_MIN ** 2))
     write_case(name, entries, notes)
 
 
@@ -653,6 +711,30 @@ def build_framing(name):
     entries += junk_entries(rng, 8) + junk_entries(rng, 8, config_kind=True)
     entries += symbol_entries(region[1], 1)
     notes.append(user_note(3, users, ", unmarked beats between symbol 0 and symbol 1 are dropped"))
+
+    users, region = symbols((43, 44))
+    beats = region_entries(region)
+    flipped = [index for index, beat in enumerate(beats)
+               if not beat[2] >> 62 & 1 and (index % 7 == 1 or beat[1])]
+    for index in flipped:
+        beats[index] = ("beat", beats[index][1], beats[index][2] | 1 << 63)
+    entries += beats
+    kept = set(ranging_subcarriers(config))
+    ranging = sum(1 for index in flipped if beats[index][2] >> 48 & 0x7FF in kept)
+    notes.append(user_note(4, users, ", bit 63 set on %d unmarked tone beats (%d of them "
+                                     "ranging tones), among them both last beats"
+                                     % (len(flipped), ranging)))
+
+    changed = make_config(rng, factor=0x1C, limit=3, cp_step=-3000)
+    packet = packet_entries(changed)
+    for index in (1, 5, 10, 11):
+        packet[index] = ("beat", packet[index][1], packet[index][2] & ~(1 << 63))
+    entries += packet
+    users = ladder_users(rng, (45, 46, 47), (1000, 700, 500))
+    cp_samples = -3000 / 65536 * FFT_SIZE
+    entries += region_entries(region_symbols(rng, changed, users, cp_samples=cp_samples))
+    notes.append(user_note(5, users, ", packet beats 1, 5, 10 and 11 with bit 63 clear "
+                                     "(limit 3, cp step -3000)"))
     write_case(name, entries, notes)
 
 
