@@ -51,30 +51,30 @@ A3    After a reset in mid-packet or mid-symbol,      medium    The first beat o
       packet, or joined symbol 1 to the next                    reset, ingest drops beats until a start mark,   demapper carrying on.
       region's symbol 0.                                        and the framing rules settle every other
                                                                 order.
-B1    A packet whose twelfth beat lacks tone_last,    medium    Framing rule 6 now says that a marked beat      Model and RTL already drop such a packet.
-      then a marked beat: framing rule 6 read as a              inside a packet leaves the configuration        Bench run ``test=config_change`` sends short
-      tone_last on beat 12 made the packet valid,               invalid, and that only tone_last on the         packets, not this exact one (open).
+B1    A packet whose twelfth beat lacks tone_last,    medium    Framing rule 6 now says that a marked beat      Bench run ``test=config_change`` sends this
+      then a marked beat: framing rule 6 read as a              inside a packet leaves the configuration        packet, its region is dropped and the next
+      tone_last on beat 12 made the packet valid,               invalid, and that only tone_last on the         region keeps the count.
       the packet section made it invalid.                       twelfth beat makes a packet valid.
 B2    On release, tone_ready gated by the             medium    The specification now states that the ready     Bench runs ``test=reset_mid`` and
       synchronized reset alone could rise while                 and valid registers are also held by the        ``test=reset_min`` check both low until the
       ingest is still held in reset.                            internal reset, as the RTL builds them.         fifth edge after release.
 B3    A transfer on the third edge after rst_n falls  low       Reworded: the last transfer can happen on that  Bench runs ``test=reset_mid`` and
-      is legal, but the text said none happened                 edge, and none from the fourth edge on.         ``test=reset_min``.
-      from that edge.
+      is legal, but the text said none happened from            edge, and none from the fourth edge on.         ``test=reset_min``.
+      that edge.
 B4    A registered tone_ready cannot refuse the       low       Framing rule 3 now says that the beat is        Bench run ``test=backpressure`` (slots fill).
       first beat of a region when no slot is free.              transferred and waits inside ingest, and that
                                                                 no further beat is taken.
 B5    A region whose symbol 1 never starts closes     low       The budget counts from the marked beat that     Bench run ``test=short_region``.
       only at the next marked beat, which can be a              closes such a region.
-      frame later, so the budget from its last
-      tone is missed.
-B6    Bit 63 of unmarked beats inside a unit and      low       One sentence added: the first beat sets the     Bench run ``test=framing`` sends unmarked beats
-      unmarked beats outside any unit were                      unit's kind, and unmarked beats outside a unit  of both kinds between units. Inside a unit
-      undefined.                                                are dropped.                                    not tested (open).
-B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vectoring (0, 0) gives 18182,         Open. A fix (timing word 0 when V is 0) needs
-      reports a timing word of 18182, about -284                which the specification defines but which       an RTL change after the freeze.
-      samples, for a user with no measured slope.               means nothing.
-B8    R reaches -512 for tile sums of -8192 to        low       The bound is corrected to 524,288 and d_p to    The RTL's square of -512 is 262,144 and its
-      -8185, so an energy term can be 524,288, above            -2048 to +2048. The RTL and model already       accumulator is 25 bits wide. No bench case
-      the 522,242 that the plan stated.                         carry it.                                       drives both R to -512 (open).
+      frame later, so the budget from its last tone
+      is missed.
+B6    Bit 63 of unmarked beats inside a unit, and     low       One sentence added: the first beat sets the     Bench run ``test=framing`` sends unmarked
+      unmarked beats outside any unit, were                     unit's kind, and unmarked beats outside a unit  beats of the other kind inside symbols and
+      undefined.                                                are dropped.                                    packets, and junk between units.
+B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vectoring (0, 0) gives 18182, which   Open. A fix (timing word 0 when V is 0) needs
+      reports a timing word of 18182, about -284                the specification defines but which means       an RTL change after the freeze.
+      samples, for a user with no measured slope.               nothing.
+B8    R reaches -512 for tile sums of -8192 to        low       The bound is corrected to 524,288 and d_p to    Bench run ``test=edges`` drives both R to -512
+      -8185, so an energy term can be 524,288, above            -2048 to +2048. The RTL and model already       on I and Q.
+      the 522,242 that the plan stated.                         carry it.
 ====  ==============================================  ========  ==============================================  ==============================================
