@@ -42,3 +42,14 @@ reason = "scan flops are swapped in and stitched by location after global placem
 
 [power]
 workload = "test=workload"
+
+# reserved and ignored bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[59]", "rpt_data[61]", "rpt_data[62]"]
+reason = "reserved bits of the report word, always 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["tone_data[60]", "tone_data[61]"]
+reason = "bits 61:60 of a tone beat are ignored by the interface specification"
