@@ -68,7 +68,10 @@ $(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_COM
 $(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(call run_stage,detail_route)
 
-$(BUILD)/11_fill.odb: $(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
+$(BUILD)/10_1_antenna.odb: $(BUILD)/10_detail_route.odb flow/antenna.tcl $(FLOW_COMMON)
+	$(call run_stage,antenna)
+
+$(BUILD)/11_fill.odb: $(BUILD)/10_1_antenna.odb flow/fill.tcl $(FLOW_COMMON)
 	$(call run_stage,fill)
 
 # The final stage also writes 12_final.odb, 12_final.def, final.v and 12_final.spef.
@@ -93,11 +96,14 @@ $(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 $(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc flow/timing_model.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
 
-# Metal-only ECO on the final database
-eco: $(BUILD)/13_eco.odb
+# Timing ECO on the final database, against the views' parasitics; it also writes 13_eco.def and 13_eco.v.
+eco: $(BUILD)/13_eco.gds
 
 $(BUILD)/13_eco.odb: $(BUILD)/final.odb $(VIEWS)/rcd_func.sdc flow/eco.tcl $(FLOW_COMMON)
 	$(call run_stage,eco)
+
+$(BUILD)/13_eco.gds: $(BUILD)/13_eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/13_eco.def $@ 2>&1 | tee $(BUILD)/logs/eco_gds.log
 
 # CI: synthesis through global placement and scan stitching, then the floorplan, scan and constraint checks
 ci-flow: $(BUILD)/6_scan_stitch.odb

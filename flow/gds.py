@@ -30,14 +30,6 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(source, options)
 
-# Pins also on datatype 20, beside the map's own pin datatype
-for info in list(layout.layer_infos()):
-    if info.datatype == 2:
-        source_layer = layout.layer(info)
-        copy_layer = layout.layer(info.layer, 20)
-        for cell in layout.each_cell():
-            cell.shapes(copy_layer).insert(cell.shapes(source_layer))
-
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     sys.exit(f"cells without layout: {missing[:10]}")

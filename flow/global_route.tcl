@@ -1,8 +1,9 @@
-# Global route with antenna repair
+# Global route, timing repair on its parasitics, then antenna repair
 source flow/common.tcl
 load_stage 8_cts 1
 set block [ord::get_db_block]
 
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 dict for {layer adjustment} $::layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
@@ -18,7 +19,23 @@ foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_mas
 global_route -congestion_report_file $::build_dir/reports/9_congestion.rpt -verbose
 set_wire_rc -signal -layer Metal3
 estimate_parasitics -global_routing
+stage_report 9_global_route_unrepaired
+
+# Timing repair
+# Routed wires read about 0.6 ns worse than the placement estimate on the long adder paths, so we repair against the
+# routes here, before detailed routing fixes the wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::build_dir/reports/9_congestion_repaired.rpt
+check_placement -verbose
+
+# Antennas
+estimate_parasitics -global_routing
 repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing

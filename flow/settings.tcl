@@ -16,11 +16,12 @@ set ::site_width 0.48
 set ::row_height 3.78
 
 # Floorplan
-# The outline is derived from the cell area unless core_width and core_height are given (in um).
+# The outline is fixed at RTL freeze (commit 11bf435), from 46% of the measured area at 1.3:1.
+# Empty CORE_WIDTH and CORE_HEIGHT derive it from the cell area again.
 set ::core_utilization 0.46
 set ::core_aspect 1.3
-set ::core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : ""}]
-set ::core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : ""}]
+set ::core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : "2018.88"}]
+set ::core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : "1553.58"}]
 set ::core_margin_x [expr {21 * $::site_width}]
 set ::core_margin_y [expr {3 * $::row_height}]
 

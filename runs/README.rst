@@ -14,10 +14,19 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 2         11bf435   placement    -0.088     -0.09       n/a        n/a       n/a    790,042 (b)  ``run2_ten_lanes.rst``    
 2         11bf435   CTS          +0.025     0.00        +0.100     n/a       n/a    n/a          ``run2_ten_lanes.rst``    
 2         11bf435   global rt    -0.90      -107.35     +0.012     0         n/a    n/a          ``run2_ten_lanes.rst``    
+3         (c)       placement    -0.088     -0.09       n/a        n/a       n/a    830,681      ``run3_routed.rst``
+3         (c)       CTS          +0.025     0.00        +0.100     n/a       n/a    877,707      ``run3_routed.rst``
+3         (c)       global rt    -0.083     -0.70       +0.098     0         n/a    882,559      ``run3_routed.rst``
+3         (c)       final        +0.309     0.00        -0.011     n/a       0      882,619      ``run3_routed.rst``
+3         (c)       sign-off     +0.190     0.00        -0.034     n/a       0      882,619      ``run3_routed.rst``
+3         (c)       ECO (d)      +0.005     0.00        +0.030     n/a       0      883,313      ``run3_routed.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
 which differs from it in ingest only.
+(c) RTL of 11bf435 (frozen), flow of the commit that adds the routing stages.
+(d) Sign-off's timing, layout and structure checks only, on the ECO's layout.
+The DRC column of the ECO row is the router's own check.
 (b) Synthesized cell area with the scan flops at their scan size, before
 placement buffers.
 
