@@ -160,7 +160,7 @@ clock-report: $(BUILD)/final.odb
 signoff: gds
 	status=0; \
 	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd || status=1; \
-	CHECK_STAGE=final $(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) fourstate || status=1; \

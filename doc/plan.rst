@@ -241,6 +241,10 @@ mux. An SRAM clock 0.25 to 0.5 ns ahead of the register mean adds that much.
 The same lead helps the macro inputs, which need 0.85 to 1.09 ns of hold at
 the slow corner. Hold repair covers what the lead does not.
 
+The tree's targets are an insertion delay of at most 3.0 ns and a register
+skew of at most 0.40 ns at every corner, about 5% of the period, which
+``scripts/clock_report.tcl`` measures on the routed layout.
+
 ``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
 directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
 through their D inputs, and two more flops later it becomes the internal
