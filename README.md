@@ -40,7 +40,8 @@ final layout (flow of b37c97c), unless the row says otherwise.
 
 ## What is closed and what is open
 
-The block is not signed off. RTL freeze is declared at commit 11bf435 (the
+`make ci`, which `.ci/run` runs, passed at commit 0955037 in 17 minutes with an
+empty HOME. The block is not signed off. RTL freeze is declared at commit 11bf435 (the
 plan, section *Floorplan*), and the flow uses the outline above. The whole
 sign-off run on run 3's layout passed 26 checks, among them drc, lvs, equiv,
 rtl, gatesim, crossings, clocks, routing, antenna, power and ir. It failed:
