@@ -24,7 +24,7 @@ define run_stage
 	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final gds views eco ci-flow check-floorplan clean
+.PHONY: synth floorplan place cts route final gds views eco ci-flow check-floorplan clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -34,51 +34,66 @@ route: $(BUILD)/10_detail_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/1_synth.v: $(wildcard $(RTL_DIR)/*.sv) flow/config.mk
+# A stage's inputs count by their content, not their dates: a stamp file holds their checksums and is rewritten only
+# when one changes, so that a fresh checkout beside an older build redoes only the stages whose inputs differ.
+FORCE:
+define stamp
+$$(BUILD)/stamps/$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new && if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+STAGE_SCRIPTS = floorplan scan_replace pdn global_place scan_stitch detail_place cts global_route detail_route \
+	antenna fill final views eco
+$(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON))))
+$(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
+$(eval $(call stamp,gds,flow/gds.py))
+$(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
 	$(ORFS) clean_synth
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/rcd/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
 	$(call run_stage,floorplan)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/scan_replace
 	$(call run_stage,scan_replace)
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(BUILD)/stamps/pdn
 	$(call run_stage,pdn)
 
-$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(BUILD)/stamps/global_place
 	$(call run_stage,global_place)
 
-$(BUILD)/6_scan_stitch.odb: $(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD)/6_scan_stitch.odb: $(BUILD)/5_global_place.odb $(BUILD)/stamps/scan_stitch
 	$(call run_stage,scan_stitch)
 
-$(BUILD)/7_detail_place.odb: $(BUILD)/6_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD)/7_detail_place.odb: $(BUILD)/6_scan_stitch.odb $(BUILD)/stamps/detail_place
 	$(call run_stage,detail_place)
 
-$(BUILD)/8_cts.odb: $(BUILD)/7_detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(BUILD)/8_cts.odb: $(BUILD)/7_detail_place.odb $(BUILD)/stamps/cts
 	$(call run_stage,cts)
 
-$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb $(BUILD)/stamps/global_route
 	$(call run_stage,global_route)
 
-$(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb $(BUILD)/stamps/detail_route
 	$(call run_stage,detail_route)
 
-$(BUILD)/10_1_antenna.odb: $(BUILD)/10_detail_route.odb flow/antenna.tcl $(FLOW_COMMON)
+$(BUILD)/10_1_antenna.odb: $(BUILD)/10_detail_route.odb $(BUILD)/stamps/antenna
 	$(call run_stage,antenna)
 
-$(BUILD)/11_fill.odb: $(BUILD)/10_1_antenna.odb flow/fill.tcl $(FLOW_COMMON)
+$(BUILD)/11_fill.odb: $(BUILD)/10_1_antenna.odb $(BUILD)/stamps/fill
 	$(call run_stage,fill)
 
 # The final stage also writes 12_final.odb, 12_final.def, final.v and 12_final.spef.
-$(BUILD)/final.odb: $(BUILD)/11_fill.odb flow/final.tcl $(FLOW_COMMON)
+$(BUILD)/final.odb: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
 	$(call run_stage,final)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/12_final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Hand-off views
@@ -90,28 +105,30 @@ $(VIEWS)/rcd.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb $(BUILD)/stamps/views
 	$(call run_stage,views)
 
-$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc flow/timing_model.tcl
+$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(BUILD)/stamps/timing_model
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
 
 # Timing ECO on the final database, against the views' parasitics; it also writes 13_eco.def and 13_eco.v.
 eco: $(BUILD)/13_eco.gds
 
-$(BUILD)/13_eco.odb: $(BUILD)/final.odb $(VIEWS)/rcd_func.sdc flow/eco.tcl $(FLOW_COMMON)
+$(BUILD)/13_eco.odb: $(BUILD)/final.odb $(VIEWS)/rcd_func.sdc $(BUILD)/stamps/eco
 	$(call run_stage,eco)
 
-$(BUILD)/13_eco.gds: $(BUILD)/13_eco.odb flow/gds.py
+$(BUILD)/13_eco.gds: $(BUILD)/13_eco.odb $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/13_eco.def $@ 2>&1 | tee $(BUILD)/logs/eco_gds.log
 
 # CI: synthesis through global placement and scan stitching, then the floorplan, scan and constraint checks
 ci-flow: $(BUILD)/6_scan_stitch.odb
 	$(MAKE) check-floorplan
 
+CHECK_STAGE ?= 6_scan_stitch
+
 check-floorplan:
 	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(BUILD)/logs/check_floorplan.log
 
 $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_png.py
@@ -156,11 +173,13 @@ clock-report: $(BUILD)/final.odb
 	CHECK_STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
 
 # The whole sign-off: the command, then our own checks on the final layout.
-# Every part runs, and the target fails if any part failed.
+# Every part runs, and the target fails if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) fourstate || status=1; \

@@ -66,6 +66,53 @@ foreach iterm $sram_clocks {
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# Gated branches
+# The tree builder clocks each gate from its own estimate of the subtree below it. On the detailed placement of run 4
+# the cancel unit's 623 registers came out 0.16 ns ahead of the register mean, which alone set the slow-corner skew.
+# A gate whose registers average more than gate_balance_tolerance early gets clock buffers in front of its clock pin.
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach name $pins {
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner]}]
+    }
+    return [expr {$total / [llength $pins] * 1e9}]
+}
+
+foreach gate [masters_named $::clock_gate_master] {
+    set pins [gated_registers $gate]
+    if {![llength $pins]} continue
+    set added 0
+    while {1} {
+        set shortfall [expr {[mean_clock_arrival clk_core slow] - [mean_arrival $pins slow]}]
+        if {$shortfall < $::gate_balance_tolerance || $added >= $::gate_delay_limit} break
+        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%s: %d registers, %.3f ns early after %d buffers" [$gate getName] [llength $pins] $shortfall $added]
+}
 detailed_placement
 
 # Port budgets follow the tree from here on.

@@ -29,19 +29,12 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# Port buffers
-# Sign-off wants a buffer between every port and the logic. The flow inserted none, so the ECO adds them.
-buffer_ports -inputs -outputs
-
-# Reset hold in capture mode
-# Capture mode times rst_n as a tester input with a hold check, and the port drives the synchronizer's first stage
-# directly. It missed hold by 0.034 ns at the fast corner, so a delay cell goes in front of that pin.
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins {u_reset_sync.meta_n$_DFF_P_/D}] \
-    -buffer_name reset_hold_delay -net_name reset_hold_net
+# Port buffers and the capture-mode delay cell on rst_n are the flow's own since run 4 (detailed placement), so the ECO
+# only repairs.
 
 # Repair against the extracted parasitics
 # A hold margin of 0.03 ns is enough here, and every buffer less is a net less to route again.
-repair_design
+repair_design -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -25,7 +25,7 @@ stage_report 9_global_route_unrepaired
 # Routed wires read about 0.6 ns worse than the placement estimate on the long adder paths, so we repair against the
 # routes here, before detailed routing fixes the wires.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

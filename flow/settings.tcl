@@ -68,11 +68,19 @@ set ::scan_enable_port scan_en
 set ::scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 # First stage of the reset synchronizer; no chain may end on it.
 set ::sync_first_stage {u_reset_sync.meta_n*}
+# Its data pin, behind a delay cell for the capture-mode hold of rst_n
+set ::sync_first_stage_d {u_reset_sync.meta_n$_DFF_P_/D}
+set ::reset_hold_cell sg13g2_dlygate4sd3_1
 
 # Placement
 set ::place_density 0.60
 set ::setup_margin 0.05
 set ::hold_margin 0.10
+# An SRAM output whose net spans more than this (um, half perimeter) gets a buffer by its pin
+set ::macro_output_reach 150.0
+set ::macro_output_buffer sg13g2_buf_2
+# Percent of each pin's capacitance limit that electrical repair keeps free for the routed wire and the slow RC corner
+set ::cap_margin 25
 
 # Clock tree
 set ::cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -81,6 +89,10 @@ set ::cts_cluster_size 8
 set ::cts_cluster_diameter 60
 set ::cts_buffer_distance 100
 set ::sram_clock_advance 0.30
+set ::clock_gate_master sg13g2_slgcp_1
+set ::gate_balance_tolerance 0.05
+set ::gate_delay_cell sg13g2_buf_2
+set ::gate_delay_limit 4
 
 # Routing
 set ::signal_layers Metal2-Metal5

@@ -140,9 +140,32 @@ set gap_middle [expr {($gap_left + $gap_right) / 2}]
 verdict pin_centring [expr {abs($group_middle - $gap_middle) <= [dbu $::track_pitch_x] && [lindex $centres 0] > $gap_left && [lindex $centres end] < $gap_right}] \
     [format "group %.2f to %.2f um, gap %.2f to %.2f um" [um [lindex $centres 0]] [um [lindex $centres end]] [um $gap_left] [um $gap_right]]
 
-# Scan chains, traced from each scan_in through SCD and Q
+# Scan chains, traced from each scan_in through SCD and Q. Port buffers, hold buffers and delay cells may stand on the
+# chain's nets; the trace goes through any cell with one input A and one output X.
 set scan_flops {}
 foreach inst [$block getInsts] { if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 } }
+
+proc through_buffers {net} {
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || $net in $found} continue
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            set inputs 0
+            foreach other [$inst getITerms] { if {[$other isInputSignal]} { incr inputs } }
+            if {$output eq "NULL" || $inputs != 1} continue
+            lappend nets [$output getNet]
+        }
+    }
+    return $found
+}
+
 set lengths {}
 set chain_problems {}
 for {set chain 0} {$chain < $::scan_chains} {incr chain} {
@@ -150,11 +173,15 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set length 0
     set last ""
     while {$net ne "NULL"} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        set next {}
+        foreach reached [through_buffers $net] {
+            foreach iterm [$reached getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next [$iterm getInst] }
+            }
         }
-        if {$next eq ""} break
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} { lappend chain_problems "chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"; break }
+        set next [lindex $next 0]
         if {[dict get $scan_flops [$next getName]]} { lappend chain_problems "loop at [$next getName]"; break }
         dict set scan_flops [$next getName] 1
         incr length
@@ -162,7 +189,7 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set net [[$next findITerm Q] getNet]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    if {$last eq "" || [$out getNet] ne [[$last findITerm Q] getNet]} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
+    if {$last eq "" || [$out getNet] ni [through_buffers [[$last findITerm Q] getNet]]} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
     if {$last ne "" && [string match $::sync_first_stage [$last getName]]} { lappend chain_problems "chain $chain ends on [$last getName]" }
     lappend lengths $length
 }
@@ -184,17 +211,37 @@ foreach net [$block getNets] {
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] { foreach box [$pin getBoxes] { if {[$box getTechLayer] eq $topmetal2} { incr shapes } } }
 }
+# Signal wiring: every segment and patch of a routed net lies on Metal2 to Metal5. A path's first point may sit on a
+# pin's layer with no length, so only segments of some length and patches count. A via keeps the path's point and
+# changes its layer.
+set outside {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level < 2 || $level > 5} { incr shapes }
+    $decoder begin $wire
+    set last ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne "" && $point ne $last} {
+                set level [[$decoder getLayer] getRoutingLevel]
+                if {$level < 2 || $level > 5} { incr shapes; dict incr outside [[$decoder getLayer] getName] }
+            }
+            set last $point
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            set level [[$decoder getLayer] getRoutingLevel]
+            if {$level < 2 || $level > 5} { incr shapes; dict incr outside [[$decoder getLayer] getName] }
+        } elseif {$op ni [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set last ""
+        }
     }
 }
 verdict routing_layers [expr {$::signal_layers eq "Metal2-Metal5" && $shapes == 0 && [$pin_tech_layer getRoutingLevel] >= 2 && [$pin_tech_layer getRoutingLevel] <= 5}] \
-    "signals $::signal_layers, pins on $::pin_layer, $shapes shapes on TopMetal2 or signal wires outside Metal2 to Metal5"
+    "signals $::signal_layers, pins on $::pin_layer, $shapes shapes on TopMetal2 or signal wires outside Metal2 to Metal5 $outside"
 
 # Broadcast copies in the synthesized netlist and in this database
 set netlist [open $::build_dir/1_synth.v]
