@@ -141,13 +141,17 @@ clean:
 SCAN_NETLIST ?= $(BUILD)/final.v
 FOURSTATE_NETLIST ?= $(BUILD)/1_synth.v
 
-.PHONY: scan-shift fourstate
+.PHONY: scan-shift fourstate own-checks
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST)
 
 fourstate:
 	scripts/fourstate.sh $(FOURSTATE_NETLIST)
+
+# Each own check on a copy of the build with one fault planted, where it must fail
+own-checks:
+	tests/own_checks/run.sh $(BUILD)
 
 # CI and sign-off
 SIGNOFF_JOBS ?= 8
@@ -183,5 +187,6 @@ signoff: gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 # end of CI and sign-off

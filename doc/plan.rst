@@ -245,6 +245,14 @@ The tree's targets are an insertion delay of at most 3.0 ns and a register
 skew of at most 0.40 ns at every corner, about 5% of the period, which
 ``scripts/clock_report.tcl`` measures on the routed layout.
 
+The tree builder clocks each gate from its own estimate of the subtree below
+it, and that estimate can be off by more than a buffer. In run 3 the cancel
+unit's 623 registers came out about 0.16 ns ahead of the rest and alone set
+the skew. After the tree is built, the flow therefore compares the mean
+arrival of each gate's registers with the register mean at the slow corner,
+and puts up to four sg13g2_buf_2 in front of a gate whose registers are more
+than 0.05 ns early.
+
 ``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
 directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
 through their D inputs, and two more flops later it becomes the internal
@@ -302,6 +310,15 @@ tone pins and the report queue towards the report pins by the placer's own
 wire length, not by fences. The lanes and their broadcast copies fill the
 centre, and no signal crosses an SRAM: the router sees no Metal4 or Metal5
 capacity over them, and Metal2 and Metal3 are in their obstructions.
+
+Every port that switches has a buffer between the pin and the logic, put in
+at detailed placement. The SRAM output pins allow only 64 fF, and a routed
+wire to a multiplexer 350 um away reached 76 fF in run 3, so an SRAM output
+whose net spans more than 150 um gets its own buffer just outside the halo.
+A delay cell sits between ``rst_n`` and the synchronizer's first stage. The
+capture mode times ``rst_n`` with a hold check, which the functional
+constraints of the flow leave out, and without the cell the path missed hold
+by 0.034 ns at the fast corner.
 
 Power grid
 ----------

@@ -50,6 +50,7 @@ foreach corner {slow fast} {
 
 # SRAM clock pins against the register mean
 foreach corner {slow fast} {
+    if {![dict exists $by_corner $corner]} continue
     set times [dict get $by_corner $corner]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_master]] {

@@ -1,0 +1,122 @@
+#!/bin/bash
+# Planted faults for our own checks: run.sh [--with-good] [INPUT_DIR]
+set -uo pipefail
+
+with_good=0
+input=${OWN_CHECKS_INPUT:-}
+for argument in "$@"; do
+    case $argument in
+        --with-good) with_good=1 ;;
+        -*) echo "usage: tests/own_checks/run.sh [--with-good] [INPUT_DIR]"; exit 2 ;;
+        *) input=$argument ;;
+    esac
+done
+
+# A given input folder counts from the caller's directory, the default from the repository.
+if [ -n "$input" ]; then
+    [ -d "$input" ] || { echo "own checks: FAIL, input folder $input is missing"; exit 1; }
+    input=$(cd "$input" && pwd)
+fi
+cd "$(dirname "$0")/../.."
+input=${input:-$PWD/build/rcd}
+work=${OWN_CHECKS_WORK:-build/own_checks}
+threads=${OWN_CHECKS_THREADS:-2}
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+here=tests/own_checks
+started=$SECONDS
+failures=0
+
+openroad_run() {
+    FLOW_THREADS=$threads openroad -no_init -exit -threads "$threads" "$@"
+}
+
+# One line per case. A script that prints no result line has not run, whatever its exit code.
+verdict() {
+    local script=$1 fault=$2 expect=$3 result=$4 status=$5 log=$6
+    local outcome
+    if ! grep -Eq "$result" "$log"; then
+        outcome="not run (exit $status, no result line, see $log)"
+    elif [ "$expect" = pass ]; then
+        if [ "$status" -eq 0 ]; then outcome=passed; else outcome="FAILED on the good input (see $log)"; fi
+    elif [ "$status" -ne 0 ] && grep -Eq "$expect" "$log"; then
+        outcome=caught
+    else
+        outcome="missed (exit $status, see $log)"
+    fi
+    case $outcome in caught|passed) ;; *) failures=$((failures + 1)) ;; esac
+    printf '%-20s %-50s %s\n' "$script" "$fault" "$outcome"
+}
+
+generator_failed() {
+    printf '%-20s %-50s %s\n' "$1" "$2" "not run (generator failed, see $3)"
+    failures=$((failures + 1))
+}
+
+# Floorplan check on a placed database with one pin off the pitch
+fault="tone_valid 0.48 um off the 2 um pin pitch"
+case_dir=$work/floorplan
+mkdir -p "$case_dir"
+ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
+if FAULT_SOURCE=$input/6_scan_stitch.odb FAULT_TARGET=$case_dir/6_scan_stitch.odb \
+        openroad_run $here/pin_off_pitch.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/6_scan_stitch.odb" ]; then
+    FLOW_BUILD=$case_dir CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
+    verdict check_floorplan.tcl "$fault" '^FAIL +pin_placement +tone_valid 2\.48 um after' \
+        'checks failed$' $? "$case_dir/check.log"
+else
+    generator_failed check_floorplan.tcl "$fault" "$case_dir/generate.log"
+fi
+
+# Clock report on a routed database with delay cells before one clock pin
+fault="two delay cells before u_ingest.tone_ready CLK"
+case_dir=$work/clock
+mkdir -p "$case_dir"
+if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
+        openroad_run $here/clock_delay_cell.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
+    FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$case_dir/check.log" 2>&1
+    verdict clock_report.tcl "$fault" '^FAIL +clock_fast +.* skew' \
+        '^(PASS|FAIL) +clock_(slow|fast) ' $? "$case_dir/check.log"
+else
+    generator_failed clock_report.tcl "$fault" "$case_dir/generate.log"
+fi
+
+# Scan shift on a netlist with two SCD nets swapped
+fault="SCD of two neighbouring flops swapped"
+case_dir=$work/scan_shift
+mkdir -p "$case_dir"
+if python3 $here/scan_swap.py "$input/final.v" "$case_dir/final.v" > "$case_dir/generate.log" 2>&1; then
+    # The first flop of the pair is left looping on its own Q, so the script must name it.
+    flop=$(sed -n 's/^scan_swap: SCD of \(.*\) and .* swapped$/\1/p' "$case_dir/generate.log" | sed 's/[][\.*^$()+?{}|]/\\&/g')
+    python3 scripts/scan_shift.py "$case_dir/final.v" --work "$case_dir/bad" > "$case_dir/check.log" 2>&1
+    verdict scan_shift.py "$fault" "^scan shift: FAIL, 1 scan flops on no chain, for example ${flop:-unknown}\$" \
+        '^scan shift: (pass|FAIL), .* chains' $? "$case_dir/check.log"
+else
+    generator_failed scan_shift.py "$fault" "$case_dir/generate.log"
+fi
+
+# Four-state start-up on a netlist whose skid queue counter has no reset
+fault="u_ingest.beats flops without reset"
+case_dir=$work/fourstate
+mkdir -p "$case_dir"
+if $here/reset_lost.sh "$input/1_synth.v" "$case_dir/1_synth.v" > "$case_dir/generate.log" 2>&1; then
+    FOURSTATE_WORK=$case_dir/bad scripts/fourstate.sh "$case_dir/1_synth.v" > "$case_dir/check.log" 2>&1
+    verdict fourstate.sh "$fault" '^FOURSTATE unknown tone_ready = x' \
+        '^fourstate: (pass|FAIL), .*, [0-9]+ s$' $? "$case_dir/check.log"
+else
+    generator_failed fourstate.sh "$fault" "$case_dir/generate.log"
+fi
+
+# Good inputs: the netlist checks always, the OpenROAD checks on request
+python3 scripts/scan_shift.py "$input/final.v" --work "$work/scan_shift/good" > "$work/scan_shift/good.log" 2>&1
+verdict scan_shift.py "good input final.v" pass '^scan shift: (pass|FAIL), .* chains' $? "$work/scan_shift/good.log"
+FOURSTATE_WORK=$work/fourstate/good scripts/fourstate.sh "$input/1_synth.v" > "$work/fourstate/good.log" 2>&1
+verdict fourstate.sh "good input 1_synth.v" pass '^fourstate: (pass|FAIL), .*, [0-9]+ s$' $? "$work/fourstate/good.log"
+if [ "$with_good" -eq 1 ]; then
+    FLOW_BUILD=$input CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
+    verdict check_floorplan.tcl "good input 6_scan_stitch.odb" pass 'checks failed$' $? "$work/floorplan/good.log"
+    FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$work/clock/good.log" 2>&1
+    verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast) ' $? "$work/clock/good.log"
+fi
+
+echo "own checks: $failures cases failed, $(( SECONDS - started )) s, logs in $work"
+[ "$failures" -eq 0 ]
