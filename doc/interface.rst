@@ -128,8 +128,9 @@ unit ends. Unmarked beats outside a unit are dropped.
    configuration and a free region slot. Without a valid configuration the
    symbol is dropped. Without a free slot the beat is still transferred,
    because ``tone_ready`` is a register and cannot see which beat comes next.
-   It waits inside ingest, ``tone_ready`` falls after that edge, and no
-   further beat is taken until a slot frees.
+   It waits inside ingest, whose input queue holds two beats, so one more
+   beat can be transferred behind it. ``tone_ready`` falls after the edge
+   that fills the queue, and no further beat is taken until a slot frees.
 #. After symbol 0 ends, the next marked beat must be a tone beat with symbol
    bit 1. Unmarked beats in between are dropped.
 #. A marked beat of any other kind at that point (a packet or a symbol 0)
@@ -231,7 +232,8 @@ Flow control
 The block accepts one tone beat per cycle as long as a region slot is free.
 There are three region slots: one being filled, and up to two waiting or being
 processed. When all three are taken, the marked first beat of a new region
-waits with ``tone_ready`` low until the oldest region ends. Packets and
+waits, with at most one beat queued behind it and ``tone_ready`` low, until
+the oldest region ends. Packets and
 dropped beats never wait for a slot.
 
 Reports wait in a queue of four entries. When it is full, the detector stalls
@@ -265,7 +267,8 @@ A packet and regions in flight             Regions keep the fields that they cap
                                            they opened. A packet that starts while a
                                            region waits for its symbol 1 closes that
                                            region (framing rule 5).
-A new region and full slots                The first beat waits with ``tone_ready`` low.
+A new region and full slots                The first beat waits, and ``tone_ready`` falls
+                                           once one more beat is queued behind it.
 Drain writes and peak reads on the         In turn. The peak search starts after the last
 metric store                               energy of the sweep is written.
 Two users on one code                      A code is reported at most once per region.

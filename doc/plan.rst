@@ -361,12 +361,15 @@ backpressure       regions back to back with random ``tone_valid`` gaps and
 short_region       missing tones at the start, middle and end of symbols, cut
                    symbols, a missing symbol 1
 edges              the full-scale all-minus tile, rounding ties, residual,
-                   turn-back and energy saturation
+                   turn-back and energy saturation, and a reported code that
+                   a later cancel makes the strongest again
 code_edges         users on codes 0 to 7 and 255
 reset_mid          resets inside a symbol, a packet, processing and a full queue
 reset_min          resets of exactly 4 cycles, the first from a random state
 framing            resets inside a packet and symbol 1, marked beats inside a
-                   symbol, junk between units
+                   symbol, junk between units, 400 unmarked beats between the
+                   symbols (``tone_ready`` may stay low only while ingest
+                   zero-fills)
 =================  ==================================================================
 
 Assertions in ``rcd_bank_port`` check in every run that port B never reads and
@@ -384,9 +387,10 @@ Known weaknesses
   model finds 29 of 32 placed users, and a residue code wins the fourth place
   in three regions. Both figures are the specified arithmetic, which the RTL
   matches bit for bit.
-* The bench does not check when ``tone_ready`` may be low outside reset. A
-  mutant that makes each dropped beat between two symbols take two cycles
-  survives for that reason.
+* Seven of the mutants in sign-off's draw survive. Each has a written
+  argument that it cannot change an output under inputs that the interface
+  specification allows (bench cases, *Surviving mutants*), but none of these
+  arguments is a formal proof.
 * The RTL's assertions are enabled once the synchronized reset is released, not
   once a reset has been seen. An RTL simulation that starts from random state
   without any reset can fire them falsely. The sign-off's RTL runs start from

@@ -590,6 +590,22 @@ def build_edges(name):
                                                  + tuple(tile for tile, _ in sums))))
     notes.append("  code %d: %d energy terms of %d" % (code, full_scale_terms(config, symbols, code),
                                                       2 * model.ROUNDED_MIN ** 2))
+
+    # One tile that code 0 despreads to (800, 800, 800, 1600). The first cancel
+    # leaves (-200, -200, -200, 600), the second user's cancel turns that into
+    # (100, 100, 100, 300), and code 0 is again the strongest code, so only the
+    # reported list keeps it from being found twice.
+    config = make_config(rng, factor=0x20, limit=3, cp_step=0)
+    chips = model.code_chips(config["seed"])[0]
+    subcarriers = ranging_subcarriers(config)
+    symbols = [{subcarrier: ((0, 0), (0, 0)) for subcarrier in subcarriers} for _ in range(2)]
+    tile = 20
+    for position, level in zip(range(4 * tile, 4 * tile + 4), (800, 800, 800, 1600)):
+        value = chips[position] * level
+        set_position(symbols, config, position, (value, value))
+    entries += packet_entries(config) + region_entries(symbols)
+    notes.append("region 6: tile %d only, despread by code 0 to (800, 800, 800, 1600), limit 3; "
+                 "after two cancels code 0 is the strongest again" % tile)
     write_case(name, entries, notes)
 
 
@@ -735,6 +751,14 @@ def build_framing(name):
     entries += region_entries(region_symbols(rng, changed, users, cp_samples=cp_samples))
     notes.append(user_note(5, users, ", packet beats 1, 5, 10 and 11 with bit 63 clear "
                                      "(limit 3, cp step -3000)"))
+
+    entries += packet_entries(config)
+    users, region = symbols((48, 49))
+    entries += symbol_entries(region[0], 0)
+    entries += junk_entries(rng, 400, config_kind=True)
+    entries += symbol_entries(region[1], 1)
+    notes.append(user_note(6, users, ", 400 unmarked packet beats between symbol 0 and symbol 1, "
+                                     "dropped at one a cycle"))
     write_case(name, entries, notes)
 
 

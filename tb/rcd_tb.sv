@@ -17,6 +17,8 @@ module rcd_tb;
   localparam int READY_BOUND = 8;
   localparam int MAX_FAILURES = 5;
   localparam int LONG_HOLD_CYCLES = 30_000;
+  localparam int POSITIONS = 144;
+  localparam int DROP_SLACK = 8;
 
   logic clk;
   logic rst_n;
@@ -126,6 +128,18 @@ module rcd_tb;
   bit in_symbol1 = 1'b0;
   longint unsigned last_region_start = 0;
   bit region_started = 1'b0;
+
+  // Dropped beats after a unit
+  // Once a symbol or packet of at least three beats has ended with tone_last,
+  // its first beat has been taken in, so no region start is left waiting for
+  // a slot. The unmarked beats that follow are dropped, and dropped beats
+  // never wait (interface specification, Flow control). Ingest may still
+  // write zeros for the rest of the symbol, so we allow one cycle with
+  // tone_ready low per position, plus a few, before the next marked beat.
+  bit unit_open = 1'b0;
+  int unit_beats = 0;
+  bit drop_run = 1'b0;
+  int drop_stalls = 0;
 
   // Reset tracking
   int low_edges = 0;
@@ -357,8 +371,29 @@ module rcd_tb;
     @(posedge clk);
     offered = cycle;
     while (seen_tone_ready !== 1'b1) begin
+      if (drop_run && !data[62])
+        drop_stalls++;
       @(negedge clk);
       @(posedge clk);
+    end
+
+    if (drop_run && drop_stalls > POSITIONS + DROP_SLACK) begin
+      fail($sformatf("tone_ready low for %0d cycles on beats dropped after the end of a unit",
+                     drop_stalls));
+      drop_run = 1'b0;
+    end
+    if (data[62]) begin
+      unit_open = 1'b1;
+      unit_beats = 0;
+      drop_run = 1'b0;
+    end
+    if (unit_open) begin
+      unit_beats++;
+      if (last) begin
+        unit_open = 1'b0;
+        drop_run = (unit_beats >= 3);
+        drop_stalls = 0;
+      end
     end
 
     if (after_reset) begin
@@ -397,6 +432,8 @@ module rcd_tb;
     region_count = 0;
     in_symbol1 = 1'b0;
     region_started = 1'b0;
+    unit_open = 1'b0;
+    drop_run = 1'b0;
     for (int region = 0; region < 256; region++)
       symbol1_end_valid[region] = 1'b0;
   endtask
