@@ -44,7 +44,8 @@ $$(BUILD)/stamps/$(1): FORCE
 endef
 STAGE_SCRIPTS = floorplan scan_replace pdn global_place scan_stitch detail_place cts global_route detail_route \
 	antenna fill final views eco
-$(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON))))
+$(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON) \
+	$(if $(filter eco views,$(name)),flow/spef.tcl))))
 $(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))
@@ -89,12 +90,17 @@ $(BUILD)/10_1_antenna.odb: $(BUILD)/10_detail_route.odb $(BUILD)/stamps/antenna
 $(BUILD)/11_fill.odb: $(BUILD)/10_1_antenna.odb $(BUILD)/stamps/fill
 	$(call run_stage,fill)
 
-# The final stage also writes 12_final.odb, 12_final.def, final.v and 12_final.spef.
-$(BUILD)/final.odb: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
+# The final stage extracts the routed layout into 12_final.spef.
+$(BUILD)/12_final.odb: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
 	$(call run_stage,final)
 
+# The ECO repairs against those parasitics and writes the set that sign-off reads: final.odb, final.def, final.v and
+# final.spef.
+$(BUILD)/final.odb: $(BUILD)/12_final.odb $(BUILD)/stamps/eco
+	$(call run_stage,eco)
+
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/12_final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Hand-off views
 VIEWS = $(BUILD)/views
@@ -111,14 +117,8 @@ $(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb $(BUILD)/stamps/views
 $(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(BUILD)/stamps/timing_model
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
 
-# Timing ECO on the final database, against the views' parasitics; it also writes 13_eco.def and 13_eco.v.
-eco: $(BUILD)/13_eco.gds
-
-$(BUILD)/13_eco.odb: $(BUILD)/final.odb $(VIEWS)/rcd_func.sdc $(BUILD)/stamps/eco
-	$(call run_stage,eco)
-
-$(BUILD)/13_eco.gds: $(BUILD)/13_eco.odb $(BUILD)/stamps/gds
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/13_eco.def $@ 2>&1 | tee $(BUILD)/logs/eco_gds.log
+# The ECO alone, on the routed layout
+eco: $(BUILD)/final.odb
 
 # CI: synthesis through global placement and scan stitching, then the floorplan, scan and constraint checks
 ci-flow: $(BUILD)/6_scan_stitch.odb

@@ -1,12 +1,15 @@
-# Timing ECO on the final database, against extracted parasitics
+# Timing ECO on the routed database against extracted parasitics, then the final database, netlist and parasitics
 source flow/common.tcl
-load_stage final 1
+source flow/spef.tcl
+load_stage 12_final 1
 set block [ord::get_db_block]
-set views $::build_dir/views
 
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
-foreach corner {slow fast} { read_spef -corner $corner $views/rcd_$corner.spef }
+foreach corner {slow fast} {
+    write_corner_spef $::build_dir/12_final.spef $::build_dir/12_final_$corner.spef $corner
+    read_spef -corner $corner $::build_dir/12_final_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -29,14 +32,12 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# Port buffers and the capture-mode delay cell on rst_n are the flow's own since run 4 (detailed placement), so the ECO
-# only repairs.
-
 # Repair against the extracted parasitics
-# A hold margin of 0.03 ns is enough here, and every buffer less is a net less to route again.
+# Every buffer less is a net less to route again, so the hold margin is smaller than the flow's.
+set hold_margin 0.03
 repair_design -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
@@ -52,14 +53,18 @@ dict for {name pins} [net_pins] {
 }
 puts "ECO: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas, as after the first detailed route
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
+# The router repeats its first passes even with nothing to do, so it runs only after an edit.
+if {$touched} {
     detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    incr round
+
+    # Antennas, as after the first detailed route
+    set round 0
+    while {[check_antennas] && $round < 3} {
+        repair_antennas
+        detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        incr round
+    }
 }
 check_antennas -report_file $::build_dir/reports/13_eco_antenna.rpt
 
@@ -67,6 +72,15 @@ filler_placement $::fill_cells
 global_connect
 check_placement
 
+# The final set, written ahead of extraction, which drops the router's patches from the block
 save_stage 13_eco
-write_def $::build_dir/13_eco.def
-write_verilog $::build_dir/13_eco.v
+write_db $::build_dir/final.odb
+write_def $::build_dir/final.def
+write_verilog $::build_dir/final.v
+write_sdc -no_timestamp $::build_dir/final.sdc
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::build_dir/final.spef
+read_spef $::build_dir/final.spef
+stage_report 13_eco

@@ -1,5 +1,6 @@
 # Hand-off views of the routed block: abstract, netlist, parasitics, constraints and pin centres
 source flow/common.tcl
+source flow/spef.tcl
 read_libraries
 read_db $::build_dir/final.odb
 set block [ord::get_db_block]
@@ -9,16 +10,8 @@ file mkdir $views
 write_abstract_lef $views/rcd.lef
 write_verilog $views/rcd.v
 
-# Parasitics at sign-off's RC corners, which scale the nominal extraction's capacitance by 1.12 and 0.88
-set source [open $::build_dir/12_final.spef]
-set spef [read $source]
-close $source
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} { error "no *C_UNIT line in 12_final.spef" }
-    set target [open $views/rcd_$corner.spef w]
-    puts -nonewline $target $scaled
-    close $target
-}
+# Parasitics at sign-off's RC corners
+foreach corner {slow fast} { write_corner_spef $::build_dir/final.spef $views/rcd_$corner.spef $corner }
 
 # Functional constraints against the built tree. The clock port's driving cell is left out, because write_timing_model
 # would count it into every arc and the top adds its own.
