@@ -20,6 +20,11 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 3         (c)       final        +0.309     0.00        -0.011     n/a       0      882,619      ``run3_routed.rst``
 3         (c)       sign-off     +0.190     0.00        -0.034     n/a       0      882,619      ``run3_routed.rst``
 3         (c)       ECO (d)      +0.005     0.00        +0.030     n/a       0      883,313      ``run3_routed.rst``
+4         d20b0af   placement    -0.075     -0.08       n/a        n/a       n/a    831,870      ``run4_clean.rst``
+4         d20b0af   CTS          -0.026     -0.06       +0.100     n/a       n/a    878,181      ``run4_clean.rst``
+4         d20b0af   global rt    -0.029     -0.12       +0.099     0         n/a    883,246      ``run4_clean.rst``
+4         d20b0af   final        +0.318     0.00        -0.015     n/a       0      883,295      ``run4_clean.rst``
+4         d20b0af   sign-off     +0.247     0.00        -0.0003    n/a       0      883,295      ``run4_clean.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

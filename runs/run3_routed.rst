@@ -6,16 +6,16 @@ synthesis) through detailed routing, fill and GDS, and is the first one that
 went to a whole sign-off run. Floorplan, placement and the clock tree came out
 as in run 2, since neither their inputs nor the tools had changed.
 
-=====================  =========  ==========  =========  ========  =====  ===========
-Stage                  WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
-=====================  =========  ==========  =========  ========  =====  ===========
-detailed placement     -0.088     -0.09       n/a        n/a       n/a    830,681
-clock tree             +0.025     0.00        +0.100     n/a       n/a    877,707
-global route, before   -0.898     -123.33     +0.009     0         n/a    877,707
-global route, repaired -0.083     -0.70       +0.098     0         n/a    882,559
-detailed route         n/a        n/a         n/a        n/a       0      882,559
-final, extracted       +0.309     0.00        -0.011     n/a       0      882,619
-=====================  =========  ==========  =========  ========  =====  ===========
+=======================  =========  ==========  =========  ========  =====  ===========
+Stage                    WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
+=======================  =========  ==========  =========  ========  =====  ===========
+detailed placement       -0.088     -0.09       n/a        n/a       n/a    830,681
+clock tree               +0.025     0.00        +0.100     n/a       n/a    877,707
+global route, before     -0.898     -123.33     +0.009     0         n/a    877,707
+global route, repaired   -0.083     -0.70       +0.098     0         n/a    882,559
+detailed route           n/a        n/a         n/a        n/a       0      882,559
+final, extracted         +0.309     0.00        -0.011     n/a       0      882,619
+=======================  =========  ==========  =========  ========  =====  ===========
 
 Timing is the flow's own session with both corners loaded, on the flow's SDC.
 The final row reads nominal RC. The one-corner sessions that write the Liberty
