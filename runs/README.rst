@@ -25,6 +25,8 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 4         d20b0af   global rt    -0.029     -0.12       +0.099     0         n/a    883,246      ``run4_clean.rst``
 4         d20b0af   final        +0.318     0.00        -0.015     n/a       0      883,295      ``run4_clean.rst``
 4         d20b0af   sign-off     +0.247     0.00        -0.0003    n/a       0      883,295      ``run4_clean.rst``
+5         021a494   ECO          +0.291     0.00        +0.037     n/a       0      883,513      ``run5_eco.rst``
+5         021a494   sign-off     +0.246     0.00        +0.031     n/a       0      883,513      ``run5_eco.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
