@@ -8,7 +8,9 @@ three more cases (A1 to A3). Each case that held is fixed in the
 specification, and each has a test or run that covers it. The changes that
 followed (the turn-back at ingest, the synchronized reset and the start marks)
 were reviewed again by a reader who had no part in them and saw only the
-requirements and the specification. That reading gave B1 to B8.
+requirements and the specification. That reading gave B1 to B8. B9 came
+later, from comparing the RTL's input queue with framing rule 3 while the
+bench was extended for a surviving mutant.
 
 ====  ==============================================  ========  ==============================================  ==============================================
 Id    Failing case                                    Severity  Fix                                             Covered by
@@ -77,4 +79,8 @@ B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vector
 B8    R reaches -512 for tile sums of -8192 to        low       The bound is corrected to 524,288 and d_p to    Bench run ``test=edges`` drives both R to -512
       -8185, so an energy term can be 524,288, above            -2048 to +2048. The RTL and model already       on I and Q.
       the 522,242 that the plan stated.                         carry it.
+B9    Framing rule 3 (fix of B4) said that no         low       Rule 3 and the flow-control section now say     Not checked. The bench does not count the
+      further beat is taken once a region start                 that one more beat is transferred behind the    beats taken while a region start waits.
+      waits for a slot, but ingest's two-beat input             waiting start, and that tone_ready falls after
+      queue takes one more.                                     the edge that fills the queue.
 ====  ==============================================  ========  ==============================================  ==============================================
