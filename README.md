@@ -53,7 +53,7 @@ by 0.3 ps on one tone bank input, which the ECO stage now repairs
 commit 021a494 and for later commits that leave the RTL, the constraints and
 the flow unchanged.
 
-`make ci`, which `.ci/run` runs, passed at commit 6c9815a in 15 minutes with
+`make ci`, which `.ci/run` runs, passed at commit dece502 in 14 minutes with
 an empty HOME. RTL freeze is declared at commit 11bf435 (the plan, section
 *Floorplan*), and the flow uses the outline above.
 
@@ -73,6 +73,9 @@ Open items:
 - Seven mutants of sign-off's draw survive. Each has a written argument that
   it cannot change an output (bench cases, *Surviving mutants*), but none is
   a formal proof.
+- Ingest takes one beat behind a region start that waits for a slot. The
+  interface specification now says so (review B9), but no bench check covers
+  it.
 - The locked limits plan 64,000 cells against the requirements' estimate of
   about 32,000. The design places 61,673 cells and no check fails on it. The
   row stands in `signoff/pending`.
