@@ -56,3 +56,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_region_cycles"
 max = 24000
+
+# outline fixed at RTL freeze: 46% starting utilization, 1.3:1, south edge long
+[[goal]]
+figure = "die_area_um2"
+max = 3215000
