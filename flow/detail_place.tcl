@@ -4,6 +4,84 @@ load_stage 6_scan_stitch
 
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
+# Spare cells
+# One cluster at the centre of each tile of a spare_columns x spare_rows grid over the core. A centre that falls on a
+# macro or its halo moves to the macro's edge that faces the core's centre. The gates are dont_touch so that repair
+# neither sizes nor removes them; the flops are not, because a dont_touch sink stops the tree builder.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set tile_width [expr {([$core xMax] - [$core xMin]) / double($::spare_columns)}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / double($::spare_rows)}]
+set clock_net [[$block findBTerm clk] getNet]
+set keepouts {}
+foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_master]] {
+    set halo [expr {[[$inst getMaster] getName] eq $::metric_master ? $::metric_halo : $::bank_halo}]
+    set reach [dbu [expr {$halo + $::spare_clearance}]]
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set spares 0
+for {set row 0} {$row < $::spare_rows} {incr row} {
+    for {set column 0} {$column < $::spare_columns} {incr column} {
+        set x [expr {round([$core xMin] + ($column + 0.5) * $tile_width)}]
+        set y [expr {round([$core yMin] + ($row + 0.5) * $tile_height)}]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set y [expr {$y < $centre_y ? $y1 : $y0 - [dbu $::row_height]}]
+            }
+        }
+        set cluster "spare_${column}_${row}"
+        set low [odb::dbNet_create $block ${cluster}_low]
+        set high [odb::dbNet_create $block ${cluster}_high]
+        set tie_low [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${cluster}_tie_low]
+        set tie_high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${cluster}_tie_high]
+        [$tie_low findITerm L_LO] connect $low
+        [$tie_high findITerm L_HI] connect $high
+        set cells [list $tie_low $tie_high]
+        set index 0
+        foreach {master count} $::spare_mix {
+            for {set copy 0} {$copy < $count} {incr copy} {
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${cluster}_cell_$index]
+                incr index
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                    switch [$mterm getName] {
+                        CLK { $iterm connect $clock_net }
+                        RESET_B { $iterm connect $high }
+                        default { $iterm connect $low }
+                    }
+                }
+                lappend cells $inst
+                incr spares
+            }
+        }
+
+        # Two rows of cells, side by side from the cluster's point
+        set half [expr {[llength $cells] / 2}]
+        foreach inst $cells position [lsearch -all $cells *] {
+            if {$position == 0 || $position == $half} { set offset 0 }
+            set lift [expr {$position < $half ? 0 : [dbu $::row_height]}]
+            $inst setLocation [expr {$x + $offset}] [expr {$y + $lift}]
+            $inst setPlacementStatus PLACED
+            incr offset [[$inst getMaster] getWidth]
+        }
+    }
+}
+# Supply pins first, since global_connect skips a dont_touch instance
+global_connect
+set_dont_touch [get_nets spare_*]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ne $::spare_flop} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+puts "Spare cells: $spares in [expr {$::spare_rows * $::spare_columns}] clusters"
+detailed_placement
+
 # Port buffers
 # Sign-off's electrical check wants a buffer between every switching port and the logic. They go in ahead of repair,
 # so that repair sizes them with the rest. buffer_ports leaves out the clock port.

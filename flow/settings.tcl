@@ -82,6 +82,19 @@ set ::macro_output_buffer sg13g2_buf_2
 # Percent of each pin's capacitance limit that electrical repair keeps free for the routed wire and the slow RC corner
 set ::cap_margin 25
 
+# Spare cells
+# A grid of small clusters, for functional ECOs after release. Each cluster holds the gates of spare_mix with its own
+# tie cells; the flop is clocked from the tree and reset-free by its tie.
+set ::spare_columns 9
+set ::spare_rows 6
+set ::spare_mix {sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_2 2 sg13g2_a21oi_2 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 1}
+set ::spare_flop sg13g2_dfrbpq_1
+set ::spare_clearance 10.0
+# A spare must lie within this distance (um) of its cluster's point, and every core point outside the macros within
+# spare_reach of a cluster
+set ::spare_cluster_radius 25.0
+set ::spare_reach 200.0
+
 # Clock tree
 set ::cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set ::cts_root_buffer sg13g2_buf_16

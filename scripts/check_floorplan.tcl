@@ -263,6 +263,106 @@ set expected [expr {[dict size $groups] * 96}]
 verdict broadcast_copies [expr {$expected > 0 && [dict size $synthesized] == $expected && $placed == $expected}] \
     "[dict size $synthesized] flops synthesized, $placed in the database, [dict size $groups] groups x 96 = $expected"
 
+# Spare cells: count, mix, ties, dont_touch and spread
+set clusters {}
+set spare_count 0
+set other_cells 0
+set loose {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {![regexp {^(spare_\d+_\d+)_(cell|tie)_} [$inst getName] -> cluster kind]} {
+        incr other_cells
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend clusters $cluster [list [um $x] [um $y]]
+    set is_flop [expr {[$master getName] eq $::spare_flop}]
+    if {[$inst isDoNotTouch] == $is_flop} { lappend loose "[$inst getName] dont_touch [$inst isDoNotTouch]" }
+    if {$kind eq "tie"} continue
+    incr spare_count
+    dict incr mix [$master getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+            }
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set from_port [expr {$net ne "NULL" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}]
+            set tied [expr {$from_port || ($driver ne "" && ![string match spare_* $driver])}]
+        } else {
+            set tied [string match ${cluster}_tie_* $driver]
+        }
+        if {!$tied} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] driven by '$driver'" }
+    }
+}
+set planned 0
+set mix_ok 1
+foreach {master count} $::spare_mix {
+    set wanted [expr {$count * $::spare_rows * $::spare_columns}]
+    incr planned $wanted
+    if {![dict exists $mix $master] || [dict get $mix $master] != $wanted} { set mix_ok 0 }
+}
+set share [expr {$other_cells > 0 ? 100.0 * $spare_count / $other_cells : 0}]
+verdict spare_count [expr {$spare_count == $planned && $mix_ok && [dict size $clusters] == $::spare_rows * $::spare_columns && $share >= 0.75 && $share <= 1.5}] \
+    [format "%d spare cells (planned %d) in %d clusters, %.2f%% of the %d other cells" $spare_count $planned [dict size $clusters] $share $other_cells]
+verdict spare_ties [expr {[llength $loose] == 0}] \
+    "[llength $loose] spare pins or cells off their ties or dont_touch rule [lrange $loose 0 4]"
+
+# Each cluster's cells lie close together, and every core point outside the macros lies within reach of a cluster.
+set centres {}
+set widest 0.0
+dict for {cluster points} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    lappend centres $centre
+    foreach point $points {
+        set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+        if {$distance > $widest} { set widest $distance }
+    }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+set farthest 0.0
+set farthest_point {}
+for {set x [expr {[um [$core xMin]] + 10}]} {$x < [um [$core xMax]]} {set x [expr {$x + 20}]} {
+    for {set y [expr {[um [$core yMin]] + 10}]} {$y < [um [$core yMax]]} {set y [expr {$y + 20}]} {
+        set covered 0
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set covered 1 }
+        }
+        if {$covered} continue
+        set nearest 1e9
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_point [list $x $y]
+        }
+    }
+}
+verdict spare_spread [expr {[llength $centres] > 0 && $widest <= $::spare_cluster_radius && $farthest <= $::spare_reach}] \
+    [format "cluster radius %.1f um (at most %.0f), farthest core point %.0f um from a cluster at (%s) (at most %.0f)" \
+        $widest $::spare_cluster_radius $farthest $farthest_point $::spare_reach]
+
 # Supplies
 set floating 0
 foreach inst [$block getInsts] {
