@@ -156,7 +156,7 @@ own-checks:
 # CI and sign-off
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check bench function early signoff clock-report
+.PHONY: ci model-check bench function early signoff clock-report unit-size
 
 model-check:
 	python3 model/test_model.py
@@ -172,6 +172,11 @@ early: $(BUILD)/6_scan_stitch.odb
 
 ci: model-check function ci-flow early
 
+# Cells and area by unit, from the synthesized and the final netlist
+unit-size: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/unit_size.py $(BUILD)/1_synth.v $(BUILD)/final.v $(BUILD)/reports/unit_size.rst
+
 clock-report: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	CHECK_STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
@@ -185,6 +190,7 @@ signoff: gds
 	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) unit-size || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) own-checks || status=1; \
