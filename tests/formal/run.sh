@@ -1,0 +1,111 @@
+#!/bin/bash
+# Mutant proofs: run.sh [--selftest] [OUTPUT_DIR]
+set -uo pipefail
+
+selftest=0
+output=
+for argument in "$@"; do
+    case $argument in
+        --selftest) selftest=1 ;;
+        -*) echo "usage: tests/formal/run.sh [--selftest] [OUTPUT_DIR]"; exit 2 ;;
+        *) output=$argument ;;
+    esac
+done
+
+# A given output folder counts from the caller's directory, the default from the repository.
+if [ -n "$output" ]; then
+    mkdir -p "$output" && output=$(cd "$output" && pwd) || exit 1
+fi
+cd "$(dirname "$0")"
+output=${output:-$(cd ../.. && pwd)/build/formal}
+limit=${FORMAL_TIMEOUT:-600}
+mkdir -p "$output"
+failures=0
+
+for tool in python3 yosys sby yosys-smtbmc yices-smt2 timeout; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "formal: FAIL, $tool is not installed"
+        exit 1
+    fi
+done
+
+# Proofs: mutant, task of its .sby file (- for none), expected outcome.
+# Every bad input must fail its proof with a counterexample from reset.
+cases=(
+    "20 control pass"
+    "20 datapath pass"
+    "30 - pass"
+    "97 - pass"
+    "27 - pass"
+    "101 - pass"
+)
+if [ "$selftest" -eq 1 ]; then
+    cases=(
+        "20-bad control fail"
+        "20-bad-data datapath fail"
+        "30-bad - fail"
+        "97-bad - fail"
+        "27-bad - fail"
+        "101-bad - fail"
+    )
+fi
+
+prove() {
+    local mutant=$1 task=$2 expect=$3
+    local name=$mutant
+    [ "$task" = - ] || name=$mutant.$task
+    local work=$output/$name
+    local outcome seconds status
+    rm -rf "$work"
+    mkdir -p "$work"
+
+    if ! python3 mutate.py "$mutant" "$work/mutant.sv" > "$work/mutate.log" 2>&1; then
+        printf '%-22s %-6s %s\n' "$name" - "not run (generator failed, see $work/mutate.log)"
+        failures=$((failures + 1))
+        return
+    fi
+
+    local started=$SECONDS
+    local arguments=(-f -d "$work/sby" "mutant_${mutant%%-*}.sby")
+    [ "$task" = - ] || arguments+=("$task")
+    FORMAL_MUTANT=$work/mutant.sv timeout "$limit" sby "${arguments[@]}" > "$work/sby.log" 2>&1
+    local code=$?
+    seconds=$((SECONDS - started))
+
+    # A time-out, an UNKNOWN or an ERROR is never a verdict.
+    status=$(awk 'NR == 1 {print $1}' "$work/sby/status" 2>/dev/null)
+    if [ "$code" -eq 124 ]; then
+        status=TIMEOUT
+    fi
+    if [ "$expect" = pass ]; then
+        if [ "$status" = PASS ] && [ "$code" -eq 0 ]; then
+            outcome=proved
+        elif [ "$status" = TIMEOUT ] || [ "$status" = UNKNOWN ]; then
+            outcome="UNDECIDED ($status, see $work/sby.log)"
+        else
+            outcome="FAILED (${status:-no status}, see $work/sby.log)"
+        fi
+    elif [ "$status" = FAIL ] && grep -q 'returned FAIL for basecase' "$work/sby.log" \
+            && [ -f "$work/sby/engine_0/trace.vcd" ]; then
+        local location
+        location=$(grep -m 1 -o 'summary: *failed assertion .* at .*' "$work/sby.log" | sed 's/.* at //')
+        outcome="refuted as expected (${location:-no source line})"
+    else
+        outcome="MISSED (${status:-no status}, see $work/sby.log)"
+    fi
+    case $outcome in proved|refuted*) ;; *) failures=$((failures + 1)) ;; esac
+    printf '%-22s %5ss %s\n' "$name" "$seconds" "$outcome"
+}
+
+started=$SECONDS
+for entry in "${cases[@]}"; do
+    read -r mutant task expect <<< "$entry"
+    prove "$mutant" "$task" "$expect"
+done
+
+if [ "$failures" -eq 0 ]; then
+    echo "formal: PASS, ${#cases[@]} runs in $((SECONDS - started)) s"
+    exit 0
+fi
+echo "formal: FAIL, $failures of ${#cases[@]} runs"
+exit 1
