@@ -73,14 +73,22 @@ B5    A region whose symbol 1 never starts closes     low       The budget count
 B6    Bit 63 of unmarked beats inside a unit, and     low       One sentence added: the first beat sets the     Bench run ``test=framing`` sends unmarked
       unmarked beats outside any unit, were                     unit's kind, and unmarked beats outside a unit  beats of the other kind inside symbols and
       undefined.                                                are dropped.                                    packets, and junk between units.
-B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vectoring (0, 0) gives 18182, which   Open. A fix (timing word 0 when V is 0) needs
-      reports a timing word of 18182, about -284                the specification defines but which means       an RTL change after the freeze.
-      samples, for a user with no measured slope.               nothing.
+B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vectoring (0, 0) gives 18182, which   Open in release 1.0, and listed as an erratum
+      reports a timing word of 18182, about -284                the specification defines but which means       in the integration notes. The fix (timing
+      samples, for a user with no measured slope.               nothing.                                        word 0 when V is 0) is planned as a functional
+                                                                                                                ECO after release, built from the spare cells
+                                                                                                                (plan, *Spare cells*).
 B8    R reaches -512 for tile sums of -8192 to        low       The bound is corrected to 524,288 and d_p to    Bench run ``test=edges`` drives both R to -512
       -8185, so an energy term can be 524,288, above            -2048 to +2048. The RTL and model already       on I and Q.
       the 522,242 that the plan stated.                         carry it.
-B9    Framing rule 3 (fix of B4) said that no         low       Rule 3 and the flow-control section now say     Not checked. The bench does not count the
-      further beat is taken once a region start                 that one more beat is transferred behind the    beats taken while a region start waits.
-      waits for a slot, but ingest's two-beat input             waiting start, and that tone_ready falls after
-      queue takes one more.                                     the edge that fills the queue.
+B9    Framing rule 3 (fix of B4) said that no         low       Rule 3 and the flow-control section now say     Bench runs ``one_user``, ``no_user``,
+      further beat is taken once a region start                 that one more beat is transferred behind the    ``config_change``, ``short_region``,
+      waits for a slot, but ingest's two-beat input             waiting start, and that tone_ready falls after  ``edges``, ``code_edges`` and ``framing`` count
+      queue takes one more.                                     the edge that fills the queue.                  the beats taken behind each region start that
+                                                                                                                waits for a slot while ``rpt_ready`` is high
+                                                                                                                and compare them with the model's count (one
+                                                                                                                beat). A start that its case was built to keep
+                                                                                                                waiting fails the run if it finds a free slot.
+                                                                                                                An RTL copy with a three-beat input queue
+                                                                                                                fails eight runs.
 ====  ==============================================  ========  ==============================================  ==============================================

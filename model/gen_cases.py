@@ -15,6 +15,7 @@ CP_STEP = 8192
 USED_BAND = (92, 932)
 DATA_LEVEL = 600
 NOISE_RMS = 24
+SWEEP_CYCLES = 26 * 151
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -190,13 +191,50 @@ def describe_report(word):
         (word >> 24) & 0xFFFFFF, missing)
 
 
-def write_case(name, entries, notes=(), placed=None):
+def start_line(index, region, queued, must_wait):
+    value = 1 << 67 | int(must_wait) << 36 | queued << 32 | region.number << 24 | index
+    return "%017x" % value
+
+
+def waiting_starts(entries, result):
+    """Region starts that must find all three slots taken.
+
+    A start must wait when the three regions before it came in the same
+    segment and the oldest of them needs more sweeps than the beats in
+    between can cover at two cycles a beat. That keeps the check from
+    passing on a case in which no start ever waits.
+    """
+    sweeps = {id(region): len(trace) for region, trace in result.regions}
+    segment = 0
+    segments = []
+    for entry in entries:
+        segment += entry[0] == "reset"
+        segments.append(segment)
+    found = set()
+    for later, (index, region, _) in enumerate(result.starts):
+        if later < 3:
+            continue
+        oldest_index, oldest, _ = result.starts[later - 3]
+        if segments[oldest_index] != segments[index] or oldest.number + 3 != region.number:
+            continue
+        between = entries[oldest_index:index]
+        if any(entry[0] != "beat" for entry in between):
+            continue
+        if sweeps.get(id(oldest), 0) * SWEEP_CYCLES > 2 * len(between):
+            found.add(index)
+    return found
+
+
+def write_case(name, entries, notes=(), placed=None, paced=False):
     entries = list(entries) + [("end",)]
-    output, _ = model.run(entries)
+    output, result = model.run(entries)
+    waiting = set() if paced else waiting_starts(entries, result)
     with open(os.path.join(CASES_DIR, name + ".stim"), "w") as stim:
         stim.writelines(stim_line(entry) + "\n" for entry in entries)
     with open(os.path.join(CASES_DIR, name + ".expect"), "w") as expect:
         expect.writelines(expect_line(item) + "\n" for item in output)
+        expect.writelines(start_line(index, region, queued, index in waiting) + "\n"
+                          for index, region, queued in result.starts)
 
     beats = sum(1 for entry in entries if entry[0] == "beat")
     resets = sum(1 for entry in entries if entry[0] == "reset")
@@ -204,6 +242,7 @@ def write_case(name, entries, notes=(), placed=None):
     ends = sum(1 for word in reports if word >> 63)
     print("%s: %d beats, %d resets, %d regions reported, %d reports" % (
         name, beats, resets, ends, len(reports)))
+    print("  %d region starts, %d of them must wait for a slot" % (len(result.starts), len(waiting)))
     for note in notes:
         print("  " + note)
     found = []
@@ -252,7 +291,8 @@ def build_workload(name):
         entries += region_entries(region_symbols(rng, config, users))
         notes.append(user_note(number, users))
         placed.append([user["code"] for user in users])
-    write_case(name, entries, notes, placed)
+    # The bench spaces the workload's regions far apart, so no start waits there.
+    write_case(name, entries, notes, placed, paced=True)
 
 
 def build_one_user(name):

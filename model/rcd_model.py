@@ -15,6 +15,7 @@ TONES_PER_TILE = 4
 PACKET_BEATS = 12
 MAP_BEATS = 9
 MAX_USERS = 4
+INPUT_QUEUE = 2
 PRBS_MASK = 0x7FFF
 ENERGY_MAX = (1 << 24) - 1
 TONE_MIN = -2048
@@ -178,8 +179,10 @@ class Ingest:
         self.position = 0
         self.waiting_for_symbol1 = False
         self.completed = []
+        self.opened = None
 
     def take(self, last, data):
+        self.opened = None
         marked = (data >> 62) & 1
         if marked:
             self.end_unit()
@@ -210,6 +213,7 @@ class Ingest:
                 self.unit = "drop"
                 return
             self.region = Region(self.region_count, self.config.copy())
+            self.opened = self.region
             self.region_count = (self.region_count + 1) & 0xFF
         elif not self.waiting_for_symbol1:
             self.unit = "drop"
@@ -467,6 +471,7 @@ class Model:
     def __init__(self):
         self.ingest = Ingest()
         self.regions = []
+        self.starts = []
 
     def reset(self):
         self.ingest = Ingest()
@@ -480,17 +485,36 @@ class Model:
         return reports
 
 
+def queued_behind(entries, index):
+    """Beats that the input queue takes behind the region start at entries[index].
+
+    A start that waits for a slot stays at the head of the two-beat queue, so
+    the queue takes the next beat and then refuses. A gap, reset or end right
+    after the start leaves nothing to take.
+    """
+    count = 0
+    for entry in entries[index + 1:index + INPUT_QUEUE]:
+        if entry[0] != "beat":
+            break
+        count += 1
+    return count
+
+
 def run(entries):
     """Run ("beat", last, data), ("reset", ...), ("gap", ...) and ("end",) entries.
 
-    Returns ("report", word), ("boundary",) and ("end",) items in order.
+    Returns ("report", word), ("boundary",) and ("end",) items in order. The
+    model's starts list gets (entry index, region, queued beats) for every
+    beat that opens a region.
     """
     model = Model()
     output = []
-    for entry in entries:
+    for index, entry in enumerate(entries):
         kind = entry[0]
         if kind == "beat":
             output.extend(("report", word) for word in model.beat(entry[1], entry[2]))
+            if model.ingest.opened is not None:
+                model.starts.append((index, model.ingest.opened, queued_behind(entries, index)))
         elif kind == "reset":
             model.reset()
             output.append(("boundary",))

@@ -214,6 +214,24 @@ def test_regions():
           len(output) == 1 and (output[0][1] >> 60) & 1 == 1, str(output))
 
 
+def test_queued_starts():
+    rng = random.Random(11)
+    starts = [100 + 23 * tile for tile in range(36)]
+    first = noise_region_beats(rng, starts, 100)
+    second = noise_region_beats(rng, starts, 100)
+    entries = packet(0x2A5, 0x28, 4, starts) + first + second[:1]
+    _, result = model.run(entries)
+    found = [(index, region.number, queued) for index, region, queued in result.starts]
+    check("one queued beat behind each region start, none behind a start at the end",
+          found == [(12, 0, 1), (12 + len(first), 1, 0)], str(found))
+
+    entries = first + [("reset", 0, 0)] + packet(0x2A5, 0x28, 4, starts) + first[:1] + [("gap", 10)]
+    _, result = model.run(entries)
+    found = [(index, region.number, queued) for index, region, queued in result.starts]
+    check("no start without a configuration, none queued behind a start before a gap",
+          found == [(len(first) + 13, 0, 0)], str(found))
+
+
 def main():
     test_prbs()
     test_cordic()
@@ -221,6 +239,7 @@ def main():
     test_turn_back()
     test_packet()
     test_regions()
+    test_queued_starts()
     print("%d passed, %d failed" % (len(passes), len(failures)))
     return 1 if failures else 0
 

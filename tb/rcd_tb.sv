@@ -19,6 +19,7 @@ module rcd_tb;
   localparam int LONG_HOLD_CYCLES = 30_000;
   localparam int POSITIONS = 144;
   localparam int DROP_SLACK = 8;
+  localparam int REPORT_SETTLE = 8;
 
   logic clk;
   logic rst_n;
@@ -141,6 +142,26 @@ module rcd_tb;
   bit drop_run = 1'b0;
   int drop_stalls = 0;
 
+  // Region starts that wait for a slot
+  // A region start that finds all three slots taken stays at the head of
+  // ingest's two-beat queue, so only the number of beats that the expected
+  // file gives for it may be taken until a slot frees. We see the slot free
+  // through the end-of-region report of the region three before it, so a wait
+  // is judged only while rpt_ready stays high and that report leaves at once.
+  // Without a wait the same beats are taken, and tone_ready dips for a cycle.
+  int start_record = 0;
+  int ends_seen = 0;
+  int ready_high_cycles = 0;
+  bit wait_open = 1'b0;
+  bit wait_judged = 1'b0;
+  bit wait_dip = 1'b0;
+  int wait_line = 0;
+  int wait_region = 0;
+  int wait_queued = 0;
+  int wait_taken = 0;
+  int waits_seen = 0;
+  int waits_judged = 0;
+
   // Reset tracking
   int low_edges = 0;
   int high_edges = 0;
@@ -168,11 +189,50 @@ module rcd_tb;
       expect_index++;
   endtask
 
+  function automatic bit start_pending();
+    return start_record < EXPECT_DEPTH && expect_words[start_record] !== UNREAD && expect_words[start_record][67];
+  endfunction
+
+  task automatic close_wait();
+    if (wait_judged) begin
+      waits_judged++;
+      if (wait_taken != wait_queued)
+        fail($sformatf("the region start at stimulus line %0d waited for a slot with %0d beats taken behind it, expected %0d",
+                       wait_line, wait_taken, wait_queued));
+    end
+    wait_open = 1'b0;
+  endtask
+
+  task automatic open_wait();
+    logic [67:0] record;
+
+    record = expect_words[start_record];
+    start_record++;
+    if (ends_seen + 2 < int'(record[31:24])) begin
+      waits_seen++;
+      wait_open = 1'b1;
+      wait_judged = (ready_high_cycles >= REPORT_SETTLE);
+      wait_dip = 1'b0;
+      wait_line = int'(record[23:0]);
+      wait_region = int'(record[31:24]);
+      wait_queued = int'(record[35:32]);
+      wait_taken = 0;
+    end else if (record[36]) begin
+      fail($sformatf("the region start at stimulus line %0d found a free slot, but its case was built for it to wait",
+                     record[23:0]));
+    end
+  endtask
+
   task automatic check_report(input logic [63:0] word);
     logic [67:0] wanted;
 
     reports_seen++;
     last_report_cycle = cycle;
+    if (word[63]) begin
+      ends_seen++;
+      if (wait_open && ends_seen + 2 >= wait_region)
+        close_wait();
+    end
     wanted = expect_words[expect_index];
     if (wanted[66] || wanted[65]) begin
       fail($sformatf("extra report %s", report_text(word)));
@@ -231,8 +291,14 @@ module rcd_tb;
       fail($sformatf("timed out waiting for report %0d, %s", expect_index, report_text(wanted[63:0])));
     end
 
+    if (wait_open)
+      close_wait();
+    if (start_pending())
+      fail($sformatf("the region start at stimulus line %0d was never taken", expect_words[start_record][23:0]));
+
     $display("rcd_tb: case %s, %0d stimulus lines, %0d resets, %0d reports, %0d cycles",
              test_name, stim_index, resets_done, reports_seen, cycle);
+    $display("rcd_tb: %0d region starts waited for a slot, %0d of them judged", waits_seen, waits_judged);
     if (is_workload) begin
       if (regions_measured == 0)
         fail("no region measured for region_cycles");
@@ -256,6 +322,9 @@ module rcd_tb;
       high_edges = 0;
       if (low_edges == MIN_RESET) begin
         reset_acted = 1'b1;
+        if (wait_open)
+          close_wait();
+        ends_seen = 0;
         if (!armed)
           armed = 1'b1;
         else if (stim_reset)
@@ -278,6 +347,30 @@ module rcd_tb;
         fail("tone_ready is not low in reset");
       if (seen_rpt_valid !== 1'b0)
         fail("rpt_valid is not low in reset");
+    end
+
+    if (rst_n && rpt_ready)
+      ready_high_cycles++;
+    else
+      ready_high_cycles = 0;
+
+    // Beats behind a waiting region start
+    if (armed && rst_n && !in_reset_window()) begin
+      if (wait_open && wait_dip && seen_tone_ready === 1'b1)
+        close_wait();
+      if (!rpt_ready)
+        wait_judged = 1'b0;
+      if (tone_valid && seen_tone_ready === 1'b1) begin
+        if (start_pending() && stim_index == int'(expect_words[start_record][23:0])) begin
+          if (wait_open)
+            close_wait();
+          open_wait();
+        end else if (wait_open) begin
+          wait_taken++;
+        end
+      end
+      if (wait_open && seen_tone_ready === 1'b0)
+        wait_dip = 1'b1;
     end
 
     if (armed && !in_reset_window()) begin
@@ -512,8 +605,19 @@ module rcd_tb;
         fail($sformatf("expected report line %0d is malformed or missing", line));
         break;
       end
-      if (expect_words[line][66])
+      if (expect_words[line][66]) begin
+        start_record = line + 1;
         break;
+      end
+    end
+
+    // Region start lines follow the end line, in stimulus order
+    for (int line = start_record; line < EXPECT_DEPTH && expect_words[line] !== UNREAD; line++) begin
+      if (bad_line(expect_words[line]) || !expect_words[line][67]
+          || (line > start_record && expect_words[line][23:0] <= expect_words[line - 1][23:0])) begin
+        fail($sformatf("region start line %0d of the expected file is malformed", line));
+        break;
+      end
     end
   endtask
 
