@@ -13,6 +13,17 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Unjoined parasitics
+# Now and then the router leaves a net's wire as two paths that touch only end to end. The layout is connected, but
+# extraction follows the paths and leaves part of the net without resistors, which sign-off rejects (run 6 had one
+# such net). Those nets are routed again below, and the final extraction must have none.
+proc unjoined_nets {spef} {
+    set names [string trim [exec python3 scripts/spef_opens.py $spef]]
+    return [expr {$names eq "" ? {} : [split $names \n]}]
+}
+set unjoined [unjoined_nets $::build_dir/12_final.spef]
+puts "ECO: [llength $unjoined] nets with unjoined parasitics $unjoined"
+
 # Every net's pins and their places, to find the wires that the edits leave stale
 proc net_pins {} {
     set found {}
@@ -46,7 +57,7 @@ report_worst_slack -min -digits 3
 # Stale wires go, so that the router takes those nets afresh.
 set touched 0
 dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $unjoined} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr touched
@@ -82,5 +93,7 @@ write_sdc -no_timestamp $::build_dir/final.sdc
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build_dir/final.spef
+set unjoined [unjoined_nets $::build_dir/final.spef]
+if {[llength $unjoined]} { error "final.spef leaves pins unjoined on [llength $unjoined] nets: [lrange $unjoined 0 9]" }
 read_spef $::build_dir/final.spef
 stage_report 13_eco
