@@ -45,7 +45,7 @@ endef
 STAGE_SCRIPTS = floorplan scan_replace pdn global_place scan_stitch detail_place cts global_route detail_route \
 	antenna fill final views eco
 $(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON) \
-	$(if $(filter eco views,$(name)),flow/spef.tcl))))
+	$(if $(filter eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py))))
 $(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))
@@ -104,18 +104,32 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
 
 # Hand-off views
 VIEWS = $(BUILD)/views
+VIEW_STAGE_FILES = $(addprefix $(VIEWS)/,rcd.lef rcd.v rcd_slow.spef rcd_fast.spef rcd_func.sdc pins.txt)
+# The committed views, which sign-off's rebuilt check compares with a fresh build
+COMMITTED_VIEWS = rcd.lef rcd_slow.lib rcd_fast.lib rcd_func.sdc pins.txt
 
-views: $(VIEWS)/rcd.gds $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
+.PHONY: views-commit check-liberty
+
+views: $(VIEWS)/rcd.gds $(VIEW_STAGE_FILES) $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
 
 $(VIEWS)/rcd.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rcd_func.sdc: $(BUILD)/final.odb $(BUILD)/stamps/views
+$(VIEW_STAGE_FILES) &: $(BUILD)/final.odb $(BUILD)/stamps/views
 	$(call run_stage,views)
 
-$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(BUILD)/stamps/timing_model
+$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(VIEWS)/rcd_%.spef $(BUILD)/stamps/timing_model
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+check-liberty: $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/check_liberty.py --views $(VIEWS) --work $(BUILD)/liberty_check --threads $(THREADS) 2>&1 \
+		| tee $(BUILD)/logs/check_liberty.log
 
 # The ECO alone, on the routed layout
 eco: $(BUILD)/final.odb
@@ -150,16 +164,21 @@ fourstate:
 	scripts/fourstate.sh $(FOURSTATE_NETLIST)
 
 # Each own check on a copy of the build with one fault planted, where it must fail
-own-checks:
+own-checks: views
 	tests/own_checks/run.sh $(BUILD)
 
 # CI and sign-off
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check bench function early signoff clock-report unit-size
+.PHONY: ci model-check formal bench function early signoff release clock-report unit-size
 
 model-check:
 	python3 model/test_model.py
+
+# Proofs that the surviving mutants change no output, then each proof on a bad input, where it must fail
+formal:
+	tests/formal/run.sh $(BUILD)/formal
+	tests/formal/run.sh --selftest $(BUILD)/formal_selftest
 
 bench:
 	signoff run signoff/rcd.toml --only design,bench -j 4 --out build/signoff/bench
@@ -170,7 +189,7 @@ function:
 early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/rcd.toml --early $(BUILD)/6_scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-check function ci-flow early
+ci: model-check formal function ci-flow early
 
 # Cells and area by unit, from the synthesized and the final netlist
 unit-size: $(BUILD)/final.odb
@@ -185,14 +204,20 @@ clock-report: $(BUILD)/final.odb
 # Every part runs, and the target fails if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
+	$(MAKE) check-liberty || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Release 1.0: sign-off's release bars on the signed layout, nothing open. Its lines go to runs/ by hand.
+release: gds views
+	@mkdir -p build/signoff
+	signoff run signoff/rcd.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release 2>&1 | tee build/signoff/release.txt
 # end of CI and sign-off

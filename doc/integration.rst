@@ -2,92 +2,261 @@ Pokeweed-RCD integration notes
 ==============================
 
 The baseband top places three copies of ``rcd``, one per sector. Each copy
-is a hard block with its own supply straps, one clock and all 153 pins on its
-south edge, facing the demapper and the MAC link. This page gives what the
-top owner needs to place, feed and time it. The port list and protocols are
-in the interface specification (*Pokeweed-RCD interface*).
+is a hard block with its own supply straps, one clock and all 153 signal pins
+on its south edge, facing the demapper and the MAC link. This page gives what
+the top owner needs to place, feed, time and test it. The port list and the
+protocols are in the interface specification (*Pokeweed-RCD interface*).
+
+Every figure on this page comes from a named run and is collected in the
+table of figures at the end, so that a later run renews one table.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/rcd/views/``:
+``make views`` builds every hand-off view from ``final.odb``, the database
+that sign-off signs off, into ``build/rcd/views/``. The LEF abstract, both
+timing models, the constraints and the pin list are also committed under
+``views/`` (``make views-commit`` copies them there), and sign-off's rebuilt
+check compares each committed file with a fresh build. Each of these files
+names the script that wrote it in its first line.
 
-=====================  ==========================================================
-File                   Content
-=====================  ==========================================================
-rcd.gds                layout, streamed from the final database
-rcd.lef                abstract: outline, pins, obstructions on Metal1 to TopMetal1
-rcd.v                  final netlist, scan stitched
-rcd_slow.lib           timing model at slow_1p08V_125C
-rcd_fast.lib           timing model at fast_1p32V_m40C
-rcd_slow.spef          parasitics at the slow corner (max RC)
-rcd_fast.spef          parasitics at the fast corner (min RC)
-rcd_func.sdc           the block's func-mode constraints
-pins.txt               pin order and centres on the south edge
-=====================  ==========================================================
+===============  ==========  ====================================================
+File             Committed   Content
+===============  ==========  ====================================================
+rcd.gds          no          layout, streamed from the final database
+rcd.v            no          final netlist, scan stitched
+rcd_slow.spef    no          parasitics at the slow corner (max RC, C x 1.12)
+rcd_fast.spef    no          parasitics at the fast corner (min RC, C x 0.88)
+rcd.lef          yes         abstract: outline, pins, supply straps, obstructions
+rcd_slow.lib     yes         timing model at slow_1p08V_125C, func mode
+rcd_fast.lib     yes         timing model at fast_1p32V_m40C, func mode
+rcd_func.sdc     yes         the block's func-mode constraints against its tree
+pins.txt         yes         every pin with its centre, layer and size
+===============  ==========  ====================================================
 
-Each timing model is written in an OpenROAD session of its own with only
-that corner loaded, because a session with both corners gives the fast model
-the slow clock-to-output. The models are written from an SDC without a
-driving cell on ``clk``, since ``write_timing_model`` would otherwise add that
-cell's delay to every arc.
+The views stage reads the abstract and the pin list back and holds them to
+the database: the outline, every signal pin at its placed shape on Metal4 at
+the south edge, the supply straps and the obstructions over the whole
+outline. ``make check-liberty`` reads the models back and times them against
+the block (see *Timing models*).
 
 Outline and pins
 ----------------
 
-The outline is a 1.3:1 rectangle with the long edge south. The core sits
-10.08 um (21 sites) inside the die in x and 11.34 um (3 rows) in y. Sizes are
-in the plan (section *Floorplan*).
+The die is 2039.04 x 1576.26 um with the long edge south, and the LEF origin
+is its south-west corner. The abstract covers the whole outline with
+obstructions on Metal1 to Metal5 and TopMetal1, so no signal of the top may
+cross the block below TopMetal2. The pins lie under these obstructions, as in
+any abstract made by ``write_abstract_lef -bloat_occupied_layers``, and are
+reached on Metal4 from the south.
 
-The pins are Metal4 rectangles of 0.70 x 1.00 um at the die's south edge.
-Their centres are exactly 2.000 um apart, on a 0.01 um grid, in the order of
-the interface specification's port table. The first centre is the multiple of
-0.48 um nearest to (die width - 304) / 2, so the group is centred in the gap
-between the two southern tone banks. The Metal4 tracks are 0.48 um apart, so
-the offset of a pin centre from its nearest track repeats every six pins (0,
-0.08, 0.16, 0.24, -0.16, -0.08 um). A 0.20 um wire on the nearest track always
-lies inside the pin. The demapper and MAC link should arrive on Metal4 or
-reach the pins from Metal3 or Metal5 with a via on the pin.
+Every signal pin is a Metal4 rectangle of 0.70 x 1.00 um that touches the south
+edge, so its centre is 0.50 um above the die's edge. The centres are exactly
+2.000 um apart, west to east in the order of the port table, bus bits from bit
+0 in the west:
+
+==============  ==========  ===================
+Port            Bits        Centre x (um)
+==============  ==========  ===================
+tone_ready      1           867.36
+tone_valid      1           869.36
+tone_last       1           871.36
+tone_data       0 to 63     873.36 to 999.36
+rpt_valid       1           1001.36
+rpt_data        0 to 63     1003.36 to 1129.36
+rpt_ready       1           1131.36
+clk             1           1133.36
+rst_n           1           1135.36
+scan_en         1           1137.36
+test_mode       1           1139.36
+scan_in         0 to 7      1141.36 to 1155.36
+scan_out        0 to 7      1157.36 to 1171.36
+==============  ==========  ===================
+
+The group spans 304 um and is centred in the gap between the two southern
+tone banks. The Metal4 tracks are 0.48 um apart, so the offset of a pin centre
+from its nearest track repeats every six pins (0, 0.08, 0.16, 0.24, -0.16,
+-0.08 um). A 0.20 um wire on the nearest track always lies inside the pin.
 
 Supply
 ------
 
-The block's supply pins are its vertical TopMetal1 straps: 4.0 um wide, one
-VDD and one VSS in each 75.6 um, 8 um apart. TopMetal2 belongs to the chip and
-is never drawn in the block. We assume that the chip runs horizontal
-TopMetal2 straps of both nets over the block every 150 um and drops vias onto
-every TopMetal1 strap that it crosses. The IR-drop figures of the block are
-taken with those crossings as the only feed points, so they are the block's
-own share of the drop. The chip's drop from the pads to those straps comes on
-top and must be budgeted at the top.
+The supply pins are the block's vertical TopMetal1 straps, 4.0 um wide, 27 for
+each net at a 75.6 um pitch. The VSS straps are centred at 30.08 + 75.6 k um
+and the VDD straps at 42.08 + 75.6 k um (k = 0 to 26), and all run from about
+11 um to 1565.14 um in y. TopMetal2 belongs to the chip and is never drawn in
+the block.
 
-Inside the block, Metal1 rails run under every row and reach TopMetal1 by via
-stacks. The SRAMs bring their supply up on Metal4 (VDD!, VDDARRAY! and VSS!).
-Metal5 straps of 2.0 um at a 20 um pitch cross them and join TopMetal1. The
-pitch is short enough to cross the VDD! shapes of a tone bank, most of which
-stop 47 um short of its pin edge.
+We assume that the chip runs horizontal TopMetal2 straps of both nets over the
+block and drops vias onto every TopMetal1 strap of the same net that it
+crosses. The VDD straps are assumed at y = 75 + 150 j um and the VSS straps at
+y = 150 + 150 j um (j = 0 to 9), so each net has a strap every 150 um and 270
+feed points. The block's static drop is taken with those crossings as the only
+ideal sources, and is its own share of the 3% per rail that the top shares
+with it. The drop from the pads to the TopMetal2 straps comes on top and must
+be budgeted at the top. If the top's straps run elsewhere or further apart,
+the block's figure no longer holds and must be taken again.
 
-Clock and timing
-----------------
+The chip's TopMetal2 straps over the block must keep the kit's wide-line rule:
+two TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must be at least 5 um apart. The tech LEF gives only the 2 um minimum spacing,
+so the router will not enforce the wide rule.
+
+Clock
+-----
 
 ``clk`` carries ``clk_core`` (8.333 ns) in service and ``clk_scan`` (40 ns) in
-test. The tree inside the block is built from the pin, so the block presents
-one clock sink with the insertion delay that its timing models give. The SRAM
-clock pins are fed from early taps of the tree. The port budgets assume the
-demapper drives the tone inputs and samples ``tone_ready`` with 3.3 ns of its
-own, and the MAC link 4.2 ns, both counted from the mean clock arrival at the
-block's registers. The top must balance the block's clock pin against the
-neighbours' registers by that arrival.
+test. The tree inside the block is built from the pin, so the block is one
+clock sink with the insertion delay and skew of the table of figures. The SRAM
+clock pins are tapped about 0.3 to 0.4 ns ahead of the register mean on
+purpose. The top's tree should treat the pin as a sink with that insertion
+delay, so that the demapper's and the MAC link's registers are clocked at the
+block's register mean.
 
-``rst_n`` is asynchronous and is synchronized inside the block. ``scan_en``,
-``test_mode`` and ``scan_in`` are static in service and must be held low.
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. As in
+OpenSTA's reference-pin delays, setup counts from the late arrival and hold
+from the early arrival of the register nearest the mean.
+
+===========================  =========  ================  ========  ==========
+Ports                        Dir        Budget (max/min)  Load      Driver
+===========================  =========  ================  ========  ==========
+tone_valid, tone_last,       in         3.3 / 0.0 ns      10 fF     buf_2
+tone_data
+tone_ready                   out        3.3 / 0.0 ns      10 fF
+rpt_valid, rpt_data          out        4.2 / 0.0 ns      20 fF
+rpt_ready                    in         4.2 / 0.0 ns      20 fF     buf_2
+rst_n, scan_en, test_mode,   in         2.083 / 0.0 ns    10 fF     buf_2
+scan_in
+scan_out                     out        2.083 / 0.0 ns    10 fF
+clk                          in                           10 fF     buf_8
+===========================  =========  ================  ========  ==========
+
+The max budget is the time that the neighbour may use for its own register and
+wire in the cycle. The min budget of 0 ns means that the neighbour's data must
+not change before the block's register mean, and the hold arcs assume exactly
+that. Skew between the neighbour's registers and the block's register mean
+eats into the block's hold slack at its ports, whose worst figure at the fast
+corner is in the table of figures, and the top must keep its skew below it.
+``rst_n`` has a bound of one period on its wire to the synchronizer, and no
+hold check.
+
+Timing models
+-------------
+
+Each model is written in an OpenROAD session of its own with only that
+corner loaded, because a session with both corners gives the fast model the
+slow clock-to-output, which would hide hold misses at the top. The session
+reads ``rcd_func.sdc`` and puts the func mode's clock driver (sg13g2_buf_8)
+back on ``clk``, so that the tree sees its real slope and the routed clock
+net. The driver's own delay into the pin capacitance is then taken out of
+every clock arc, because the top computes it again with its own driver. The
+arcs therefore count from the clock edge at the pin.
+
+``write_timing_model`` leaves the block's derates out of every arc. The
+clock-to-output arcs therefore come out nominal, and the top must apply the
+func mode's cell and net derates (0.95 early, 1.05 late) to the instance, as
+it does to its own cells. The setup and hold arcs mix a data path and a clock
+path that are derated the other way, so the flow measures each input's
+margins again with the derates on and writes those into the model, without
+the input's driving cell, which the top adds itself. The top must not derate
+the block's timing checks again (no ``-cell_check`` derate on the instance).
+
+``make check-liberty`` reads each model with OpenSTA and Yosys, holds its
+pins, buses and arcs to the RTL top, and times a one-instance wrapper with the
+model, the written constraints and the func mode's drivers and loads. Each
+port's worst setup and hold slack must lie within 10 ps of the block timed from
+its netlist and parasitics at the same corner. In the wrapper every budget
+carries the arrival of the block's reference register, late for ``-max`` and
+early for ``-min``, which is what OpenSTA adds for a reference pin. The
+largest differences are in the table of figures. At the slow corner the
+outputs come out about 11 ps optimistic for setup and 10 ps for hold, the same
+offset on every port, and ``rst_n`` is 132 ps optimistic at the slow corner
+and 207 ps at the fast one, so the check does not pass yet.
+
+The models leave out:
+
+* The shift and capture modes. Only the func mode is modelled, with
+  ``scan_en`` and ``test_mode`` at 0. These two have no arcs, ``scan_in``
+  keeps only the arcs that remain with ``scan_en`` low, and ``scan_out`` has
+  the func-mode clock-to-output of each chain's last flop. The top must time
+  scan shift (``clk_scan``, 40 ns) and capture with the netlist and SPEF
+  views.
+* The reset bound. ``rst_n`` has a setup arc only, and the block's bound of
+  one period that ignores the clock latency has no form in the model. Its arc
+  is not yet right (see above), so the top should time ``rst_n`` from the
+  netlist and SPEF views.
+* The unread inputs ``tone_data[61:60]`` and the constant outputs
+  ``rpt_data[59]``, ``rpt_data[61]`` and ``rpt_data[62]``, which have no arcs.
+* Slope dependence. The setup and hold values are single numbers taken at the
+  buf_2 input slope and the buf_8 clock slope, and the output arcs are indexed
+  by load only.
+* Power, noise and crosstalk.
+
+Reset
+-----
+
+``rst_n`` is asserted low, may fall and rise at any time and is synchronized
+inside the block in both directions. It must stay low for at least 4 cycles of
+``clk`` with the clock running. ``tone_ready`` and ``rpt_valid`` are low from
+the 3rd edge after ``rst_n`` falls, and every other register is in reset from
+the 4th. The block leaves reset on the 4th edge after ``rst_n`` rises, and
+``tone_ready`` may rise from the 5th. The demapper need not be reset with the
+block, because ingest drops beats until the next start mark.
 
 Test
 ----
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, of mux-D
-flops in balanced lengths. In shift mode (``test_mode`` and ``scan_en`` high,
-``rst_n`` high) the chains shift on ``clk`` at 25 MHz. The clock gates are
-held open by ``scan_en``. In capture mode ``rst_n`` drives the flops' resets
-directly.
+The block has eight scan chains of 633 mux-D flops each, ``scan_in[i]`` to
+``scan_out[i]``. In shift mode (``test_mode``, ``scan_en`` and ``rst_n`` high)
+the chains shift on ``clk`` with ``clk_scan`` at 40 ns (25 MHz), and the clock
+gates are held open by ``scan_en``. In capture mode (``test_mode`` high,
+``scan_en`` low) ``rst_n`` drives the flops' resets directly. In service
+``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and ``scan_out``
+has no meaning.
+
+Known errata
+------------
+
+* The timing word is 18182 when every slope term of a code is zero (review
+  row B7). It will be fixed by a functional ECO after release, using spare
+  cells, so that the word is 0 in that case.
+* The timing estimate is poor with two users, and the workload finds 29 of 32
+  placed users. Both follow from the specified arithmetic (plan, *Known
+  weaknesses*).
+* Ingest takes one beat behind a region start that waits for a slot. The
+  interface specification states it (review row B9), but no bench check
+  covers it.
+* Seven mutants of sign-off's draw survive. Each has a written argument that
+  it cannot change an output, but none is a formal proof.
+* The locked limits plan 64,000 cells against the requirements' estimate of
+  about 32,000. The design places 61,673 cells.
+
+Table of figures
+----------------
+
+All figures are from run 5, the layout signed off at commit 021a494.
+
+==================================  ===============================================  =========================
+Figure                              Value                                            Source
+==================================  ===============================================  =========================
+Die                                 2039.04 x 1576.26 um                             sign-off ``placement``
+Placed cells, macros                61,673 cells, five SRAM macros                   sign-off ``placement``
+Static IR drop, VDD                 0.042% (0.507 mV), limit 3%                      sign-off ``ir``
+Static IR drop, VSS                 0.044% (0.533 mV), limit 3%                      sign-off ``ir``
+Power on the workload               57.9 mW at typ_1p20V_25C                         sign-off ``power``
+Clock insertion, slow               1.401 to 1.746 ns, mean 1.619 ns                 ``scripts/clock_report.tcl``
+Register skew, slow                 0.345 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
+Clock insertion, fast               0.608 to 0.763 ns, mean 0.704 ns                 ``scripts/clock_report.tcl``
+Register skew, fast                 0.154 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
+Worst setup slack                   +0.246 ns, slow corner                           sign-off ``slack``
+Worst hold slack                    +0.031 ns, fast corner                           sign-off ``slack``
+Hold slack at the ports, fast       +0.058 ns (scan_in[7]), +0.087 ns                ``make check-liberty``
+                                    (tone_data[63])
+Model against block, slow           setup +11.6 ps (rpt_data[45]), hold -10.4 ps     ``make check-liberty``
+                                    (rpt_data[56]), rst_n setup +131.6 ps
+Model against block, fast           setup +4.5 ps, hold -4.1 ps (rpt_data[45]),      ``make check-liberty``
+                                    rst_n setup +207.3 ps
+==================================  ===============================================  =========================

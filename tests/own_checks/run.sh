@@ -106,6 +106,33 @@ else
     generator_failed fourstate.sh "$fault" "$case_dir/generate.log"
 fi
 
+# Liberty check on a slow model whose tone_valid has lost its setup arc
+fault="setup arc of tone_valid removed from rcd_slow.lib"
+case_dir=$work/liberty
+mkdir -p "$case_dir/views"
+for view in rcd.v rcd_slow.spef rcd_func.sdc; do ln -sf "$input/views/$view" "$case_dir/views/$view"; done
+if python3 - "$input/views/rcd_slow.lib" "$case_dir/views/rcd_slow.lib" > "$case_dir/generate.log" 2>&1 <<'PLANT'
+import sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("tone_valid") {')
+arc = text.rindex("timing() {", pin, text.index("timing_type : setup_rising;", pin))
+depth = 0
+for end in range(arc, len(text)):
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    if text[end] == "}" and depth == 0:
+        break
+open(sys.argv[2], "w").write(text[:arc] + text[end + 1:])
+print("liberty fault: setup_rising arc of tone_valid removed")
+PLANT
+then
+    python3 scripts/check_liberty.py --views "$case_dir/views" --work "$case_dir/check" --corners slow \
+        --threads "$threads" > "$case_dir/check.log" 2>&1
+    verdict check_liberty.py "$fault" '^FAIL +arcs +slow +tone_valid has no setup_rising arc' \
+        '^check liberty: (pass|FAIL), ' $? "$case_dir/check.log"
+else
+    generator_failed check_liberty.py "$fault" "$case_dir/generate.log"
+fi
+
 # Good inputs: the netlist checks always, the OpenROAD checks on request
 python3 scripts/scan_shift.py "$input/final.v" --work "$work/scan_shift/good" > "$work/scan_shift/good.log" 2>&1
 verdict scan_shift.py "good input final.v" pass '^scan shift: (pass|FAIL), .* chains' $? "$work/scan_shift/good.log"
