@@ -817,19 +817,45 @@ CASES = [
 ]
 
 
+def build_seed_zero(name):
+    rng = random.Random(1095)
+    config = make_config(rng, factor=0x08, limit=4, cp_step=0, seed=0)
+    subcarriers = ranging_subcarriers(config)
+    symbols = [{subcarrier: ((0, 0), (0, 0)) for subcarrier in subcarriers} for _ in range(2)]
+    for position in range(model.NUM_POSITIONS):
+        level = 2047 if position % 4 < 3 else -2048
+        set_position(symbols, config, position, (level, level))
+    entries = packet_entries(config) + region_entries(symbols)
+    notes = ["seed 0, factor 0x08, limit 4, cp step 0, ranging tones only",
+             "every tile (2047, 2047, 2047, -2048) on I and Q of both antennas and symbols",
+             "every code has the same chips, so each sweep is a tie that the lowest "
+             "unreported code wins"]
+    write_case(name, entries, notes)
+
+
+# Cases for bench runs outside sign-off. They never go into tests/cases,
+# which holds only the cases that the sign-off bench runs.
+EXTRA_CASES = [
+    ("seed_zero", build_seed_zero),
+]
+
+
 def main(arguments):
     global CASES_DIR
+    default_dir = os.path.realpath(CASES_DIR)
     if arguments[:1] == ["--out"]:
         CASES_DIR = arguments[1]
         arguments = arguments[2:]
-    unknown = set(arguments) - {name for name, _ in CASES}
+    unknown = set(arguments) - {name for name, _ in CASES + EXTRA_CASES}
     if unknown:
         sys.exit("unknown case: %s" % ", ".join(sorted(unknown)))
+    extra = [name for name, _ in EXTRA_CASES if name in arguments]
+    if extra and os.path.realpath(CASES_DIR) == default_dir:
+        sys.exit("%s must go to another folder, give --out DIR" % ", ".join(extra))
     os.makedirs(CASES_DIR, exist_ok=True)
-    for name, build in CASES:
-        if arguments and name not in arguments:
-            continue
-        build(name)
+    for name, build in CASES + EXTRA_CASES:
+        if name in arguments or (not arguments and (name, build) in CASES):
+            build(name)
 
 
 if __name__ == "__main__":

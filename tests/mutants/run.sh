@@ -1,0 +1,121 @@
+#!/bin/bash
+# Seed-0 region against mutant 95 of rcd_peak.sv: run.sh OUT_DIR
+set -uo pipefail
+
+if [ $# -ne 1 ]; then
+    echo "usage: tests/mutants/run.sh OUT_DIR"
+    exit 2
+fi
+mkdir -p "$1" || exit 1
+out=$(cd "$1" && pwd)
+cd "$(dirname "$0")/../.."
+here=tests/mutants
+threads=${MUTANTS_THREADS:-2}
+started=$SECONDS
+
+stop() {
+    echo "mutant 95: FAIL, $1 ($(( SECONDS - started )) s)"
+    exit 1
+}
+
+# Tools and kit models
+for tool in python3 verilator make; do
+    command -v $tool > /dev/null || stop "$tool is not installed"
+done
+[ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+    "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    "$here/clock_gate_cell.sv"
+)
+for model in "${models[@]}"; do
+    [ -f "$model" ] || stop "model $model is missing"
+done
+
+# Design files and clock
+mapfile -t design < <(python3 -c '
+import json
+design = json.load(open("design.json"))
+print(design["clocks"][0]["period_ns"])
+print(design["bench"]["top"])
+for name in design["files"] + design["bench"]["files"]:
+    print(name)
+')
+[ ${#design[@]} -gt 3 ] || stop "design.json could not be read"
+period=${design[0]}
+bench_top=${design[1]}
+sources=("${design[@]:2}")
+grep -qx rtl/rcd_peak.sv < <(printf '%s\n' "${sources[@]}") || stop "design.json does not list rtl/rcd_peak.sv"
+
+# Seed-0 case
+root=$out/root
+rm -rf "$root"
+mkdir -p "$root/tests/cases"
+python3 model/gen_cases.py --out "$root/tests/cases" seed_zero > "$out/case.log" 2>&1 \
+    || stop "the case generator stopped, see $out/case.log"
+[ -s "$root/tests/cases/seed_zero.stim" ] && [ -s "$root/tests/cases/seed_zero.expect" ] \
+    || stop "the case generator wrote no seed_zero files"
+
+# Mutant 95: the skip of the third reported code (n = 2) is stuck at 0
+original="if (n < int'(skip_count) && index == skip_code\[n\]) begin"
+mutated="if (n != 2 \&\& n < int'(skip_count) \&\& index == skip_code[n]) begin"
+mkdir -p "$out/mutant_rtl"
+sed "s/$original/$mutated/" rtl/rcd_peak.sv > "$out/mutant_rtl/rcd_peak.sv"
+changed=$(diff rtl/rcd_peak.sv "$out/mutant_rtl/rcd_peak.sv" | grep -c '^>')
+[ "$changed" -eq 1 ] || stop "the mutant patch changed $changed lines of rcd_peak.sv instead of one"
+diff rtl/rcd_peak.sv "$out/mutant_rtl/rcd_peak.sv" > "$out/mutant_rtl/rcd_peak.diff"
+
+# Bench build, as the sign-off bench is built
+build() {
+    local name=$1 peak=$2
+    local files=()
+    for source in "${sources[@]}"; do
+        if [ "$source" = rtl/rcd_peak.sv ]; then files+=("$peak"); else files+=("$source"); fi
+    done
+    rm -rf "$out/$name"
+    mkdir -p "$out/$name"
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/$name/obj" --cc --main --exe \
+        --prefix Vbench --top-module "$bench_top" -o bench --x-initial unique --x-assign unique \
+        --output-groups "$threads" --output-split-cfuncs 1000 -Itb -Irtl -I. \
+        "${models[@]}" "${files[@]}" > "$out/$name/build.log" 2>&1 \
+        && make -s -C "$out/$name/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+            >> "$out/$name/build.log" 2>&1 \
+        && [ -x "$out/$name/obj/bench" ]
+}
+
+# One run of the case, from the folder that holds tests/cases
+run_case() {
+    local name=$1
+    (cd "$root" && timeout 120 "$out/$name/obj/bench" +verilator+seed+1 +test=seed_zero +period_ns="$period") \
+        > "$out/$name/run.log" 2>&1
+}
+
+# Clean RTL must pass
+build clean rtl/rcd_peak.sv || stop "the clean bench did not build, see $out/clean/build.log"
+run_case clean
+status=$?
+last=$(grep '^BENCH ' "$out/clean/run.log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$out/clean/run.log"; then
+    grep '^BENCH ' "$out/clean/run.log" | head -6
+    stop "the clean RTL did not pass (exit $status), see $out/clean/run.log"
+fi
+echo "clean RTL: BENCH PASS ($(( SECONDS - started )) s)"
+
+# Mutated RTL must fail on a report
+build mutant "$out/mutant_rtl/rcd_peak.sv" || stop "the mutant bench did not build, see $out/mutant/build.log"
+run_case mutant
+status=$?
+if grep -q '^BENCH FAIL' "$out/mutant/run.log"; then
+    echo "mutant 95:"
+    grep '^BENCH FAIL' "$out/mutant/run.log" | head -6
+    echo "mutant 95: killed, $(( SECONDS - started )) s, logs in $out"
+    exit 0
+fi
+if grep -q '^BENCH PASS' "$out/mutant/run.log"; then
+    stop "the mutant passed the seed-0 case, see $out/mutant/run.log"
+fi
+stop "the mutant run ended without a result line (exit $status), see $out/mutant/run.log"
