@@ -170,7 +170,7 @@ own-checks: views
 # CI and sign-off
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check formal bench function early signoff release clock-report unit-size
+.PHONY: ci model-check formal mutant-tests bench function early signoff release clock-report unit-size
 
 model-check:
 	python3 model/test_model.py
@@ -179,6 +179,10 @@ model-check:
 formal:
 	tests/formal/run.sh $(BUILD)/formal
 	tests/formal/run.sh --selftest $(BUILD)/formal_selftest
+
+# Mutant 95 on the RTL, against a seed-0 case that sign-off's mutant simulation cannot run
+mutant-tests:
+	tests/mutants/run.sh $(BUILD)/mutants
 
 bench:
 	signoff run signoff/rcd.toml --only design,bench -j 4 --out build/signoff/bench
@@ -189,7 +193,7 @@ function:
 early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/rcd.toml --early $(BUILD)/6_scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-check formal function ci-flow early
+ci: model-check formal mutant-tests function ci-flow early
 
 # Cells and area by unit, from the synthesized and the final netlist
 unit-size: $(BUILD)/final.odb

@@ -264,8 +264,12 @@ verdict broadcast_copies [expr {$expected > 0 && [dict size $synthesized] == $ex
     "[dict size $synthesized] flops synthesized, $placed in the database, [dict size $groups] groups x 96 = $expected"
 
 # Spare cells: count, mix, ties, dont_touch and spread
+# They are placed at detailed placement, so earlier stages have none to check.
+set spares_placed [expr {![regexp {^[2-6]_} $stage]}]
+if {!$spares_placed} { puts "note   spare cells are placed at detailed placement and are not checked at $stage" }
 set clusters {}
 set spare_count 0
+set mix {}
 set other_cells 0
 set loose {}
 foreach inst [$block getInsts] {
@@ -308,60 +312,62 @@ foreach {master count} $::spare_mix {
     if {![dict exists $mix $master] || [dict get $mix $master] != $wanted} { set mix_ok 0 }
 }
 set share [expr {$other_cells > 0 ? 100.0 * $spare_count / $other_cells : 0}]
-verdict spare_count [expr {$spare_count == $planned && $mix_ok && [dict size $clusters] == $::spare_rows * $::spare_columns && $share >= 0.75 && $share <= 1.5}] \
-    [format "%d spare cells (planned %d) in %d clusters, %.2f%% of the %d other cells" $spare_count $planned [dict size $clusters] $share $other_cells]
-verdict spare_ties [expr {[llength $loose] == 0}] \
-    "[llength $loose] spare pins or cells off their ties or dont_touch rule [lrange $loose 0 4]"
+if {$spares_placed} {
+    verdict spare_count [expr {$spare_count == $planned && $mix_ok && [dict size $clusters] == $::spare_rows * $::spare_columns && $share >= 0.75 && $share <= 1.5}] \
+        [format "%d spare cells (planned %d) in %d clusters, %.2f%% of the %d other cells" $spare_count $planned [dict size $clusters] $share $other_cells]
+    verdict spare_ties [expr {[llength $loose] == 0}] \
+        "[llength $loose] spare pins or cells off their ties or dont_touch rule [lrange $loose 0 4]"
 
-# Each cluster's cells lie close together, and every core point outside the macros lies within reach of a cluster.
-set centres {}
-set widest 0.0
-dict for {cluster points} $clusters {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-        lassign $point x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-    lappend centres $centre
-    foreach point $points {
-        set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
-        if {$distance > $widest} { set widest $distance }
-    }
-}
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    }
-}
-set farthest 0.0
-set farthest_point {}
-for {set x [expr {[um [$core xMin]] + 10}]} {$x < [um [$core xMax]]} {set x [expr {$x + 20}]} {
-    for {set y [expr {[um [$core yMin]] + 10}]} {$y < [um [$core yMax]]} {set y [expr {$y + 20}]} {
-        set covered 0
-        foreach box $macro_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set covered 1 }
+    # Each cluster's cells lie close together, and every core point outside the macros lies within reach of a cluster.
+    set centres {}
+    set widest 0.0
+    dict for {cluster points} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            lassign $point x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
-        if {$covered} continue
-        set nearest 1e9
-        foreach centre $centres {
-            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-            if {$distance < $nearest} { set nearest $distance }
-        }
-        if {$nearest > $farthest} {
-            set farthest $nearest
-            set farthest_point [list $x $y]
+        set centre [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+        lappend centres $centre
+        foreach point $points {
+            set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+            if {$distance > $widest} { set widest $distance }
         }
     }
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    set farthest 0.0
+    set farthest_point {}
+    for {set x [expr {[um [$core xMin]] + 10}]} {$x < [um [$core xMax]]} {set x [expr {$x + 20}]} {
+        for {set y [expr {[um [$core yMin]] + 10}]} {$y < [um [$core yMax]]} {set y [expr {$y + 20}]} {
+            set covered 0
+            foreach box $macro_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set covered 1 }
+            }
+            if {$covered} continue
+            set nearest 1e9
+            foreach centre $centres {
+                set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_point [list $x $y]
+            }
+        }
+    }
+    verdict spare_spread [expr {[llength $centres] > 0 && $widest <= $::spare_cluster_radius && $farthest <= $::spare_reach}] \
+        [format "cluster radius %.1f um (at most %.0f), farthest core point %.0f um from a cluster at (%s) (at most %.0f)" \
+            $widest $::spare_cluster_radius $farthest $farthest_point $::spare_reach]
 }
-verdict spare_spread [expr {[llength $centres] > 0 && $widest <= $::spare_cluster_radius && $farthest <= $::spare_reach}] \
-    [format "cluster radius %.1f um (at most %.0f), farthest core point %.0f um from a cluster at (%s) (at most %.0f)" \
-        $widest $::spare_cluster_radius $farthest $farthest_point $::spare_reach]
 
 # Supplies
 set floating 0

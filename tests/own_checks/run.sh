@@ -67,6 +67,20 @@ else
     generator_failed check_floorplan.tcl "$fault" "$case_dir/generate.log"
 fi
 
+# Floorplan check on the routed database with one spare cell removed
+fault="spare_4_2_cell_3 removed from the routed database"
+case_dir=$work/spare
+mkdir -p "$case_dir"
+ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
+if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
+        openroad_run $here/spare_removed.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
+    FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
+    verdict check_floorplan.tcl "$fault" '^FAIL +spare_count +539 spare cells' \
+        'checks failed$' $? "$case_dir/check.log"
+else
+    generator_failed check_floorplan.tcl "$fault" "$case_dir/generate.log"
+fi
+
 # Clock report on a routed database with delay cells before one clock pin
 fault="two delay cells before u_ingest.tone_ready CLK"
 case_dir=$work/clock
