@@ -272,6 +272,63 @@ Scan uses mux-D flops (sg13g2_sdfrbp and sg13g2_sdfrbpq) in eight chains of
 equal length, swapped in before the power grid and stitched by location after
 global placement. No chain ends on the synchronizer's first stage.
 
+Size
+----
+
+The requirements put the block at about 32,000 placed cells, as an estimate
+to be replaced by trial synthesis. The ten-lane RTL of the freeze synthesizes
+to 52,503 logic cells (sign-off's count, buffers and ties aside), and the
+routed block of run 6 places 62,263 cells. The plan's size is therefore about
+62,000 placed cells at ``LANES`` 10, of which 540 are spare cells.
+
+The estimate counted mainly the lanes. They came out close to it at about
+1,600 cells each, but ingest, whose turn-back multiplies every tone of
+symbol 1, and cancel, which despreads, estimates and writes residuals in one
+pass, together hold as many cells as all ten lanes. The table gives cells
+and cell area by unit. The netlists are flat, so a cell without a unit in
+its name is counted with the nearest named cell that it drives
+(``scripts/unit_size.py``). Synthesis buffers are removed before placement
+and the flow then adds its own, counted in the last rows.
+
+==========================  ===========  =========  ===========  =========
+Unit                        Synthesized        um2        Final        um2
+==========================  ===========  =========  ===========  =========
+ingest                           15,831    208,037       15,824    228,378
+slots                               444      9,377          445     11,482
+bank ports                          716     25,594        1,669     39,068
+broadcast                           291     14,131          288     18,289
+sweep                             2,154     39,113        2,158     46,401
+lane 0                            1,643     19,978        1,648     21,680
+lane 1                            1,623     19,953        1,628     21,678
+lane 2                            1,648     20,143        1,648     21,591
+lane 3                            1,649     20,020        1,645     21,402
+lane 4                            1,647     20,025        1,646     21,488
+lane 5                            1,626     19,922        1,625     21,344
+lane 6                            1,641     20,071        1,639     21,518
+lane 7                            1,612     19,806        1,611     21,232
+lane 8                            1,606     19,776        1,606     21,213
+lane 9                            1,614     19,796        1,623     21,524
+metric store                        431      7,336          551      9,545
+peak                              2,293     28,165        2,286     30,106
+cancel                            9,813    121,743        9,813    131,223
+CORDIC                            2,403     26,774        2,402     28,199
+report                            1,386     21,092        1,386     24,806
+control                             460      8,170          461      9,740
+top-level logic                       0          0            3         22
+bank ports (SRAM macros)              4    602,601            4    602,601
+metric store (SRAM macros)            1     49,488            1     49,488
+synthesis buffers and ties       56,644    536,358            0          0
+clock tree                            0          0        1,672     36,883
+hold buffers                          0          0          562      9,177
+port buffers                          0          0          146      1,067
+SRAM output buffers                   0          0           86        924
+repair buffers                        0          0        5,397     42,843
+antenna diodes                        0          0          147        800
+spare cells                           0          0          540      8,034
+spare ties                            0          0          108        784
+total, macros aside             109,175  1,245,379       62,263    892,442
+==========================  ===========  =========  ===========  =========
+
 Floorplan
 ---------
 
@@ -319,6 +376,45 @@ A delay cell sits between ``rst_n`` and the synchronizer's first stage. The
 capture mode times ``rst_n`` with a hold check, which the functional
 constraints of the flow leave out, and without the cell the path missed hold
 by 0.034 ns at the fast corner.
+
+Spare cells
+~~~~~~~~~~~
+
+After release the logic can change only by a metal ECO, so the layout carries
+spare gates. There are 540 of them, about 1% of the 52,503 logic cells, in 54
+clusters of ten. The clusters sit at the centres of a 9 x 6 grid of tiles
+over the core, 224 um by 259 um, so that no point of the core outside the
+macros is more than about 170 um from a cluster. A centre that falls on a
+tone bank or its halo moves to the bank's edge facing the centre band. The
+clusters go in after global placement, and detailed placement legalizes them
+around their centres.
+
+===============  =====  ========================================================
+Cell             Count  Use
+===============  =====  ========================================================
+sg13g2_nand2_2   2      general logic, with the NOR2 any small function
+sg13g2_nor2_2    2
+sg13g2_inv_2     2      inversion, polarity fixes
+sg13g2_a21oi_2   1      AND-OR, a gated select in one cell
+sg13g2_mux2_1    1      a select or a hold loop
+sg13g2_buf_2     1      a repeater for an ECO wire
+sg13g2_dfrbpq_1  1      a register, already clocked from the tree
+===============  =====  ========================================================
+
+Each cluster has its own tie-low and tie-high cell. Every gate input is tied
+low and every output is open. The flop's clock pin is on the tree and its
+reset pin is tied high, so an ECO that needs a register needs no new clock
+branch. The gates are dont_touch so that repair neither resizes nor removes
+them. The flops are not, because the tree builder stops at a dont_touch sink.
+The floorplan check holds the count, the mix, the ties, the cluster radius
+(25 um) and the spread (200 um from any core point outside the macros).
+
+The fix of review B7 (timing word 0 when V is 0) will be the first user. As
+the review describes it, it needs a zero detect over the 72 bits of V and a
+clear of the 16-bit word, roughly 90 gates, which is nine clusters' worth and
+more NOR2 and NAND2 cells than the clusters near the CORDIC hold. The ECO
+will draw on clusters several hundred microns away, and the zero flag can be
+registered in a spare flop, since it is needed only when the CORDIC is done.
 
 Power grid
 ----------
