@@ -401,8 +401,11 @@ sg13g2_buf_2     1      a repeater for an ECO wire
 sg13g2_dfrbpq_1  1      a register, already clocked from the tree
 ===============  =====  ========================================================
 
-Each cluster has its own tie-low and tie-high cell. Every gate input is tied
-low and every output is open. The flop's clock pin is on the tree and its
+Each row of a cluster has its own tie-low cell, and the cluster one tie-high
+cell. Every gate input is tied low and every output is open. In run 6 the
+cluster shared one tie-low net over both rows, and the router left one of
+those nets as two paths that touched only end to end, which extraction read
+as an open. The flop's clock pin is on the tree and its
 reset pin is tied high, so an ECO that needs a register needs no new clock
 branch. The gates are dont_touch so that repair neither resizes nor removes
 them. The flops are not, because the tree builder stops at a dont_touch sink.

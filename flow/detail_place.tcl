@@ -33,17 +33,27 @@ for {set row 0} {$row < $::spare_rows} {incr row} {
                 set y [expr {$y < $centre_y ? $y1 : $y0 - [dbu $::row_height]}]
             }
         }
+        # Two rows of cells side by side from the cluster's point, each row with its own tie-low cell. With one tie
+        # net for the whole cluster, run 6's router left one such net as two paths that touched only end to end, and
+        # extraction lost the upper row's part.
         set cluster "spare_${column}_${row}"
-        set low [odb::dbNet_create $block ${cluster}_low]
+        set spare_count [tcl::mathop::+ {*}[dict values $::spare_mix]]
+        set upper_start [expr {$spare_count / 2}]
         set high [odb::dbNet_create $block ${cluster}_high]
-        set tie_low [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${cluster}_tie_low]
         set tie_high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${cluster}_tie_high]
-        [$tie_low findITerm L_LO] connect $low
         [$tie_high findITerm L_HI] connect $high
-        set cells [list $tie_low $tie_high]
+        set rows {}
+        foreach half {0 1} {
+            set low($half) [odb::dbNet_create $block ${cluster}_low_$half]
+            set tie_low [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${cluster}_tie_low_$half]
+            [$tie_low findITerm L_LO] connect $low($half)
+            dict lappend rows $half $tie_low
+        }
+        dict lappend rows 1 $tie_high
         set index 0
         foreach {master count} $::spare_mix {
             for {set copy 0} {$copy < $count} {incr copy} {
+                set half [expr {$index >= $upper_start}]
                 set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${cluster}_cell_$index]
                 incr index
                 foreach iterm [$inst getITerms] {
@@ -52,22 +62,20 @@ for {set row 0} {$row < $::spare_rows} {incr row} {
                     switch [$mterm getName] {
                         CLK { $iterm connect $clock_net }
                         RESET_B { $iterm connect $high }
-                        default { $iterm connect $low }
+                        default { $iterm connect $low($half) }
                     }
                 }
-                lappend cells $inst
+                dict lappend rows $half $inst
                 incr spares
             }
         }
-
-        # Two rows of cells, side by side from the cluster's point
-        set half [expr {[llength $cells] / 2}]
-        foreach inst $cells position [lsearch -all $cells *] {
-            if {$position == 0 || $position == $half} { set offset 0 }
-            set lift [expr {$position < $half ? 0 : [dbu $::row_height]}]
-            $inst setLocation [expr {$x + $offset}] [expr {$y + $lift}]
-            $inst setPlacementStatus PLACED
-            incr offset [[$inst getMaster] getWidth]
+        dict for {half cells} $rows {
+            set offset 0
+            foreach inst $cells {
+                $inst setLocation [expr {$x + $offset}] [expr {$y + $half * [dbu $::row_height]}]
+                $inst setPlacementStatus PLACED
+                incr offset [[$inst getMaster] getWidth]
+            }
         }
     }
 }
