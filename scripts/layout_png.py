@@ -21,6 +21,8 @@ density = [[0.0] * WIDTH for _ in range(height)]
 # Palette: background, core, macro, pin, supply strap, then ten shades of cell density
 palette = [(16, 16, 24), (40, 40, 60), (200, 170, 60), (240, 40, 40), (60, 160, 220)]
 palette += [(30 + 20 * step, 60 + 18 * step, 40 + 8 * step) for step in range(10)]
+palette += [(250, 70, 210)]
+SPARE = len(palette) - 1
 
 
 def fill(box, colour):
@@ -53,6 +55,16 @@ for y in range(height):
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), 2)
+
+# Spare cells, one mark a cell
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_"):
+        box = inst.getBBox()
+        x = min(WIDTH - 2, int((box.xMin() + box.xMax()) / 2 * scale))
+        y = min(height - 2, int((box.yMin() + box.yMax()) / 2 * scale))
+        for dy in (0, 1):
+            for dx in (0, 1):
+                pixels[height - 1 - y - dy][x + dx] = SPARE
 
 # TopMetal1 supply straps, and the pins drawn larger than life
 for net in block.getNets():
