@@ -27,6 +27,11 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 4         d20b0af   sign-off     +0.247     0.00        -0.0003    n/a       0      883,295      ``run4_clean.rst``
 5         021a494   ECO          +0.291     0.00        +0.037     n/a       0      883,513      ``run5_eco.rst``
 5         021a494   sign-off     +0.246     0.00        +0.031     n/a       0      883,513      ``run5_eco.rst``
+6         0bef574   placement    -0.075     -0.08       n/a        n/a       n/a    n/a          ``run6_spares.rst``
+6         0bef574   CTS          +0.000     0.00        +0.100     n/a       n/a    n/a          ``run6_spares.rst``
+6         0bef574   global rt    -0.052     -0.27       +0.102     0         n/a    n/a          ``run6_spares.rst``
+6         0bef574   final        +0.207     0.00        +0.003     n/a       0      n/a          ``run6_spares.rst``
+6         0bef574   sign-off     +0.207     0.00        +0.031     n/a       0      891,960      ``run6_spares.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
