@@ -28,12 +28,23 @@ MUTANTS = {
          "      end\n"
          "      case (state)\n"),
     ]),
+    "2": ("rcd_sweep", "edit", [
+        ("(state == PASS && cycle == 9'd0 && code_base != 9'd0)",
+         "(state == PASS && cycle == 9'd0 && 1'b1)"),
+    ]),
+    "15": ("rcd_clock_gate", "edit", [
+        ("    .GATE (enable),\n", "    .GATE (1'b1),\n"),
+    ]),
     "20-bad": ("rcd_ingest", "lost_reset", "missing"),
     "20-bad-data": ("rcd_ingest", "lost_reset", "queue_data1"),
     "30-bad": ("rcd_peak", "lost_reset", "mean"),
     "97-bad": ("rcd_cordic", "lost_reset", "busy"),
     "27-bad": ("rcd_slots", "lost_reset", "written"),
     "101-bad": ("rcd_control", "lost_reset", "reported_count"),
+    "2-bad": ("rcd_sweep", "lost_reset", "drain_left"),
+    "15-bad": ("rcd_clock_gate", "edit", [
+        ("    .GATE (enable),\n", "    .GATE (1'b0),\n"),
+    ]),
 }
 
 

@@ -38,7 +38,9 @@ cases=(
     "97 - pass"
     "27 - pass"
     "101 - pass"
+    "2 - pass"
 )
+# Mutant 15's proof is undecided (README), so it is not run here; its task stays in mutant_15.sby.
 if [ "$selftest" -eq 1 ]; then
     cases=(
         "20-bad control fail"
@@ -47,6 +49,8 @@ if [ "$selftest" -eq 1 ]; then
         "97-bad - fail"
         "27-bad - fail"
         "101-bad - fail"
+        "2-bad - fail"
+        "15-bad selftest fail"
     )
 fi
 
