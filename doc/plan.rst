@@ -486,10 +486,13 @@ Known weaknesses
   model finds 29 of 32 placed users, and a residue code wins the fourth place
   in three regions. Both figures are the specified arithmetic, which the RTL
   matches bit for bit.
-* Seven of the mutants in sign-off's draw survive. Each has a written
-  argument that it cannot change an output under inputs that the interface
-  specification allows (bench cases, *Surviving mutants*), but none of these
-  arguments is a formal proof.
+* Seven of the mutants in sign-off's draw survive the bench. Five of them,
+  and a lost reset from an earlier draw, are proved with SBY to change no
+  output (*Mutant proofs*). Mutant 95 does change an output, on a seed-0
+  region that sign-off's mutant simulation cannot run (its Verilator build of
+  the read_slang netlist loses the control unit's code list), so an own test
+  kills it on the RTL (*Mutant 95 on the RTL*). The proof for mutant 15, the
+  cancel unit's clock gate held open, is undecided, and it still survives.
 * The RTL's assertions are enabled once the synchronized reset is released, not
   once a reset has been seen. An RTL simulation that starts from random state
   without any reset can fire them falsely. The sign-off's RTL runs start from
