@@ -278,22 +278,23 @@ Size
 The requirements put the block at about 32,000 placed cells, as an estimate
 to be replaced by trial synthesis. The ten-lane RTL of the freeze synthesizes
 to 52,503 logic cells (sign-off's count, buffers and ties aside), and the
-routed block of run 6 places 62,263 cells. The plan's size is therefore about
+routed block of run 7 places 62,318 cells. The plan's size is therefore about
 62,000 placed cells at ``LANES`` 10, of which 540 are spare cells.
 
-The estimate counted mainly the lanes. They came out close to it at about
-1,600 cells each, but ingest, whose turn-back multiplies every tone of
-symbol 1, and cancel, which despreads, estimates and writes residuals in one
-pass, together hold as many cells as all ten lanes. The table gives cells
+The lanes come to about 1,600 cells each, 16,300 in all. Ingest, whose
+turn-back multiplies every tone of symbol 1, and cancel, which despreads,
+estimates and writes residuals in one pass, together hold 25,600 cells, more
+than all ten lanes. The table gives cells
 and cell area by unit. The netlists are flat, so a cell without a unit in
 its name is counted with the nearest named cell that it drives
 (``scripts/unit_size.py``). Synthesis buffers are removed before placement
-and the flow then adds its own, counted in the last rows.
+and the flow then adds its own, counted in the last rows. The table is from
+run 7's netlists (excerpt in the runs folder).
 
 ==========================  ===========  =========  ===========  =========
 Unit                        Synthesized        um2        Final        um2
 ==========================  ===========  =========  ===========  =========
-ingest                           15,831    208,037       15,824    228,378
+ingest                           15,831    208,037       15,824    228,389
 slots                               444      9,377          445     11,482
 bank ports                          716     25,594        1,669     39,068
 broadcast                           291     14,131          288     18,289
@@ -301,7 +302,7 @@ sweep                             2,154     39,113        2,158     46,401
 lane 0                            1,643     19,978        1,648     21,680
 lane 1                            1,623     19,953        1,628     21,678
 lane 2                            1,648     20,143        1,648     21,591
-lane 3                            1,649     20,020        1,645     21,402
+lane 3                            1,649     20,020        1,645     21,399
 lane 4                            1,647     20,025        1,646     21,488
 lane 5                            1,626     19,922        1,625     21,344
 lane 6                            1,641     20,071        1,639     21,518
@@ -310,23 +311,23 @@ lane 8                            1,606     19,776        1,606     21,213
 lane 9                            1,614     19,796        1,623     21,524
 metric store                        431      7,336          551      9,545
 peak                              2,293     28,165        2,286     30,106
-cancel                            9,813    121,743        9,813    131,223
-CORDIC                            2,403     26,774        2,402     28,199
-report                            1,386     21,092        1,386     24,806
+cancel                            9,813    121,743        9,813    131,207
+CORDIC                            2,403     26,774        2,402     28,211
+report                            1,386     21,092        1,386     24,779
 control                             460      8,170          461      9,740
 top-level logic                       0          0            3         22
 bank ports (SRAM macros)              4    602,601            4    602,601
 metric store (SRAM macros)            1     49,488            1     49,488
 synthesis buffers and ties       56,644    536,358            0          0
-clock tree                            0          0        1,672     36,883
-hold buffers                          0          0          562      9,177
-port buffers                          0          0          146      1,067
+clock tree                            0          0        1,694     37,277
+hold buffers                          0          0          558      9,112
+port buffers                          0          0          146      1,061
 SRAM output buffers                   0          0           86        924
-repair buffers                        0          0        5,397     42,843
-antenna diodes                        0          0          147        800
+repair buffers                        0          0        5,411     42,758
+antenna diodes                        0          0          116        631
 spare cells                           0          0          540      8,034
-spare ties                            0          0          108        784
-total, macros aside             109,175  1,245,379       62,263    892,442
+spare ties                            0          0          162      1,176
+total, macros aside             109,175  1,245,379       62,318    892,879
 ==========================  ===========  =========  ===========  =========
 
 Floorplan
