@@ -1,15 +1,15 @@
 name,figure,value
 rcd,bench_region_cycles,18033
-rcd,cell_area_um2,883513
+rcd,cell_area_um2,892405
 rcd,core_area_um2,3.13649e+06
 rcd,die_area_um2,3.21406e+06
 rcd,excepted_endpoints,4
 rcd,exceptions,9
-rcd,hold_slack_ns,0.030513
+rcd,hold_slack_ns,0.031615
 rcd,max_delays_ns,8.333
 rcd,period_ns,8.333
-rcd,power_mw,57.9166
-rcd,setup_slack_ns,0.245805
+rcd,power_mw,58.5481
+rcd,setup_slack_ns,0.162607
 rcd,synth_cells,109175
 rcd,timed_endpoints,41710
-rcd,wire_length_um,2.76741e+06
+rcd,wire_length_um,2.77503e+06
