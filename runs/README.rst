@@ -32,6 +32,13 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 6         0bef574   global rt    -0.052     -0.27       +0.102     0         n/a    n/a          ``run6_spares.rst``
 6         0bef574   final        +0.207     0.00        +0.003     n/a       0      n/a          ``run6_spares.rst``
 6         0bef574   sign-off     +0.207     0.00        +0.031     n/a       0      891,960      ``run6_spares.rst``
+7         b150c54   placement    -0.075     -0.08       n/a        n/a       n/a    n/a          ``run7_clean.rst``
+7         b150c54   CTS          +0.002     0.00        +0.100     n/a       n/a    n/a          ``run7_clean.rst``
+7         b150c54   global rt    -0.004     -0.01       +0.099     0         n/a    n/a          ``run7_clean.rst``
+7         b150c54   final        +0.234     0.00        -0.007     n/a       0      n/a          ``run7_clean.rst``
+7         b150c54   ECO          +0.227     0.00        +0.038     n/a       0      n/a          ``run7_clean.rst``
+7         b150c54   sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run7_clean.rst``
+7         4b374c9   release      +0.163     0.00        +0.032     n/a       0      892,405      ``run7_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
