@@ -193,7 +193,7 @@ The models leave out:
   views.
 * The reset bound. ``rst_n`` has a setup arc only, and the block's bound of
   one period that ignores the clock latency has no form in the model, so its
-  arc reads 130 to 210 ps off the block. The top must take the bound from
+  arc reads 110 to 200 ps off the block. The top must take the bound from
   ``rcd_func.sdc`` (``set_max_delay -ignore_clock_latency`` of one period
   from ``rst_n``) or time ``rst_n`` from the netlist and SPEF views.
 * The unread inputs ``tone_data[61:60]`` and the constant outputs
@@ -241,26 +241,28 @@ Known errata
 Table of figures
 ----------------
 
-All figures are from run 5, the layout signed off at commit 021a494.
+All figures are from run 7, the clean sign-off run at commit b150c54, whose
+layout is that of release 1.0.
 
 ==================================  ===============================================  =========================
 Figure                              Value                                            Source
 ==================================  ===============================================  =========================
 Die                                 2039.04 x 1576.26 um                             sign-off ``placement``
-Placed cells, macros                61,673 cells, five SRAM macros                   sign-off ``placement``
-Static IR drop, VDD                 0.042% (0.507 mV), limit 3%                      sign-off ``ir``
-Static IR drop, VSS                 0.044% (0.533 mV), limit 3%                      sign-off ``ir``
-Power on the workload               57.9 mW at typ_1p20V_25C                         sign-off ``power``
-Clock insertion, slow               1.401 to 1.746 ns, mean 1.619 ns                 ``scripts/clock_report.tcl``
+Placed cells, macros                62,318 cells (540 spare), five SRAM macros       sign-off ``size``
+Static IR drop, VDD                 0.048% (0.576 mV), limit 3%                      sign-off ``ir``
+Static IR drop, VSS                 0.043% (0.511 mV), limit 3%                      sign-off ``ir``
+Power on the workload               58.5 mW at typ_1p20V_25C                         sign-off ``power``
+Clock insertion, slow               1.401 to 1.746 ns, mean 1.620 ns                 ``scripts/clock_report.tcl``
 Register skew, slow                 0.345 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
-Clock insertion, fast               0.608 to 0.763 ns, mean 0.704 ns                 ``scripts/clock_report.tcl``
+Clock insertion, fast               0.608 to 0.763 ns, mean 0.705 ns                 ``scripts/clock_report.tcl``
 Register skew, fast                 0.154 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
-Worst setup slack                   +0.246 ns, slow corner                           sign-off ``slack``
-Worst hold slack                    +0.031 ns, fast corner                           sign-off ``slack``
-Hold slack at the ports, fast       +0.058 ns (scan_in[7]), +0.087 ns                ``make check-liberty``
-                                    (tone_data[63])
-Model against block, slow           setup +11.6 ps (rpt_data[45]), hold -10.4 ps     ``make check-liberty``
-                                    (rpt_data[56]), rst_n setup +131.6 ps
-Model against block, fast           setup +4.5 ps, hold -4.1 ps (rpt_data[45]),      ``make check-liberty``
-                                    rst_n setup +207.3 ps
+Worst setup slack                   +0.163 ns, slow corner                           sign-off ``slack``
+Worst hold slack                    +0.032 ns, fast corner                           sign-off ``slack``
+Hold slack at the ports, fast       +0.062 ns (scan_in[7]), +0.094 ns                ``make check-liberty``
+                                    (tone_data[62])
+Model against block, slow           setup +0.8 ps, hold -0.6 ps (rpt_data[44]),      ``make check-liberty``
+                                    rst_n setup +108.2 ps (not compared)
+Model against block, fast           setup +0.8 ps (rpt_data[36]), hold -0.5 ps       ``make check-liberty``
+                                    (rpt_data[27]), rst_n setup +199.6 ps (not
+                                    compared)
 ==================================  ===============================================  =========================
