@@ -226,6 +226,12 @@ A region that is closed by rule 5 of the framing rules keeps its number.
 For an FFT of N points, a user whose timing word is w arrived
 -w x N / 65536 samples late. With N = 1024 a word of -64 is one sample.
 
+When the slope sums of a reported code add up to zero, the slope has no
+angle, and the timing word is 0. This happens when every slope term of the
+code is zero, for example when every other tone of its despread signal is
+zero. Release 1.0 reported 18182 there (about -284 samples at N = 1024),
+which is no measurement, so release 1.1 reports 0.
+
 Flow control
 ------------
 

@@ -138,6 +138,15 @@ Vectoring of (x, y):
 
 The timing word is the low 16 bits of z after vectoring
 V = P_0 + P_1. Every z is kept to 16 bits, two's complement, throughout.
+When V = 0 the timing word is 0. The vectoring alone would give the sum of
+the angle table there, 18182, which is no slope, and release 1.0 reported
+it (review B7).
+
+We do not test the 72 bits of V. After the quarter turn x is zero or
+positive, and each iteration adds at least |y >> i| to it, while the first
+one adds |y| in full. So x after vectoring is zero exactly when V is zero,
+and rcd_cordic clears the word on a zero test of x's 36 bits. In release
+1.1 that test is wired on spare gates (*Spare cells*).
 
 Region sequence
 ~~~~~~~~~~~~~~~
@@ -413,12 +422,18 @@ them. The flops are not, because the tree builder stops at a dont_touch sink.
 The floorplan check holds the count, the mix, the ties, the cluster radius
 (25 um) and the spread (200 um from any core point outside the macros).
 
-The fix of review B7 (timing word 0 when V is 0) will be the first user. As
-the review describes it, it needs a zero detect over the 72 bits of V and a
-clear of the 16-bit word, roughly 90 gates, which is nine clusters' worth and
-more NOR2 and NAND2 cells than the clusters near the CORDIC hold. The ECO
-will draw on clusters several hundred microns away, and the zero flag can be
-registered in a spare flop, since it is needed only when the CORDIC is done.
+The fix of review B7 (timing word 0 when V is 0) is the first user, in
+release 1.1. The review estimated a zero test of the 72 bits of V and a
+clear of the 16-bit word, about 90 gates. The patch is much smaller. It
+tests x after vectoring (*Timing word*), and it needs no clear of its own,
+because the report already gates the word with ``report_pending`` in 16
+NAND2 gates. Gating that enable with "x is not zero" clears the word. The
+patch is a 36-input OR tree of 36 spare gates (12 NOR2, 7 A21OI, 7 MUX2, 9
+NAND2, one inverter) over nine clusters, six levels deep, and one MUX2 that
+forms the new enable near the report. It moves three existing pins to the
+new enable and takes no spare flop. scripts/eco_patch_map.py maps it on
+release 1.0's database, nearest clusters first, and writes
+flow/eco_b7_patch.tcl, which the ECO stage applies.
 
 Power grid
 ----------

@@ -416,7 +416,12 @@ def cordic_vector(x, y):
 
 
 def timing_word(slope0, slope1):
-    return cordic_vector(slope0[0] + slope1[0], slope0[1] + slope1[1]) & 0xFFFF
+    x = slope0[0] + slope1[0]
+    y = slope0[1] + slope1[1]
+    # V = 0 has no angle, and its timing word is 0 (plan, *Timing word*).
+    if x == 0 and y == 0:
+        return 0
+    return cordic_vector(x, y) & 0xFFFF
 
 
 # Reports

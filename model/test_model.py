@@ -69,6 +69,19 @@ def test_cordic():
     word = model.signed(model.timing_word((full_scale, full_scale), (full_scale, full_scale)), 16)
     check("timing word of full-scale slope sums", abs(word - 8192) <= 4, str(word))
 
+    # V = 0: vectoring alone would give 18182, the timing word is 0 (review B7)
+    check("vectoring of (0, 0) alone gives 18182", model.cordic_vector(0, 0) == 18182,
+          str(model.cordic_vector(0, 0)))
+    word = model.timing_word((0, 0), (0, 0))
+    check("timing word of zero slope sums is 0", word == 0, str(word))
+    word = model.timing_word((123456, -98765), (-123456, 98765))
+    check("timing word of slope sums that cancel is 0", word == 0, str(word))
+    # A non-zero V, however small, still goes through the vectoring unchanged
+    for vector in ((1, 0), (0, 1), (0, -1), (-1, 0), (1, -1), (1 << 33, 0)):
+        word = model.timing_word(vector, (0, 0))
+        check("timing word of V = %s is the vectoring's" % (vector,),
+              word == model.cordic_vector(*vector) & 0xFFFF, str(word))
+
 
 # Symbol 1 turn-back
 

@@ -94,6 +94,10 @@ module rcd_cordic (
     end
   end
 
-  assign timing = z;
+  // A vector of zero has no angle, and its timing word is 0. The quarter turn
+  // leaves x at zero or above, and every iteration adds |y >> i| to x, so x
+  // is zero after vectoring exactly when V is zero: one zero test of x stands
+  // for a test of the 72 bits of V.
+  assign timing = x == '0 ? '0 : z;
 
 endmodule
