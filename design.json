@@ -54,7 +54,8 @@
       "+test=code_edges",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=framing"
+      "+test=framing",
+      "+test=zero_slope"
     ]
   },
   "spec": "doc/plan.rst",

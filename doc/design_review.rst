@@ -73,11 +73,13 @@ B5    A region whose symbol 1 never starts closes     low       The budget count
 B6    Bit 63 of unmarked beats inside a unit, and     low       One sentence added: the first beat sets the     Bench run ``test=framing`` sends unmarked
       unmarked beats outside any unit, were                     unit's kind, and unmarked beats outside a unit  beats of the other kind inside symbols and
       undefined.                                                are dropped.                                    packets, and junk between units.
-B7    A code whose slope terms are all zero (V = 0)   low       None yet. Vectoring (0, 0) gives 18182, which   Open in release 1.0, and listed as an erratum
-      reports a timing word of 18182, about -284                the specification defines but which means       in the integration notes. The fix (timing
-      samples, for a user with no measured slope.               nothing.                                        word 0 when V is 0) is planned as a functional
-                                                                                                                ECO after release, built from the spare cells
-                                                                                                                (plan, *Spare cells*).
+B7    A code whose slope terms are all zero (V = 0)   low       Release 1.1 reports timing word 0 when V is     Bench run ``test=zero_slope`` reports a code
+      reports a timing word of 18182, about -284                0 (interface specification, *Regions and        with V = 0 and expects 0. It fails on 1.0's
+      samples, for a user with no measured slope.               reports*; plan, *Timing word*). rcd_cordic      rcd_cordic with 18182 against 0 (own test
+                                                                tests x after vectoring for zero, and in 1.1    tests/b7). Sign-off's gatesim runs it on the
+                                                                the test is a metal-only ECO on 1.0's spare     new RTL's netlist and on 1.1's final netlist.
+                                                                gates (plan, *Spare cells*).                    The seed-0 case's user 1 (V = 0) runs on the
+                                                                                                                RTL and on 1.1's final netlist (tests/mutants).
 B8    R reaches -512 for tile sums of -8192 to        low       The bound is corrected to 524,288 and d_p to    Bench run ``test=edges`` drives both R to -512
       -8185, so an energy term can be 524,288, above            -2048 to +2048. The RTL and model already       on I and Q.
       the 522,242 that the plan stated.                         carry it.

@@ -485,6 +485,8 @@ framing            resets inside a packet and symbol 1, marked beats inside a
                    symbol, junk between units, 400 unmarked beats between the
                    symbols (``tone_ready`` may stay low only while ingest
                    zero-fills)
+zero_slope         a reported code whose slope sums cancel (V = 0), which must get
+                   timing word 0, between two ordinary regions
 =================  ==================================================================
 
 Assertions in ``rcd_bank_port`` check in every run that port B never reads and

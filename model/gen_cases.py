@@ -802,6 +802,53 @@ def build_framing(name):
     write_case(name, entries, notes)
 
 
+def slope_notes(entries):
+    """V = P_0 + P_1 of every reported user, from the model's trace."""
+    _, result = model.run(list(entries) + [("end",)])
+    notes = []
+    for region, trace in result.regions:
+        for step in trace:
+            if step["code"] is None:
+                continue
+            (real0, imag0), (real1, imag1) = step["slopes"]
+            notes.append("region %d user %d code %d: V = (%d, %d), timing %d" % (
+                region.number, step["user"], step["code"], real0 + real1, imag0 + imag1, step["timing"]))
+    return notes
+
+
+def build_zero_slope(name):
+    rng = random.Random(1012)
+    config = make_config(rng, factor=0x20, limit=2)
+    entries = packet_entries(config)
+    notes = []
+    users = ladder_users(rng, (57, 142), (1000, 600))
+    entries += region_entries(region_symbols(rng, config, users))
+    notes.append(user_note(0, users, ", factor 0x20, limit 2, cp step %d" % CP_STEP))
+
+    # Symbol 1 repeats symbol 0 half a symbol (512 samples) later, so every
+    # ranging tone on an odd subcarrier changes sign. Each product
+    # conj(d_p) d_(p+1) in a tile then changes sign too, for every code, and
+    # P_1 = -P_0 exactly. The limit of 1 keeps the symbol-1 signal that the
+    # cancel leaves behind from being reported as a second user.
+    single = make_config(rng, factor=0x14, limit=1, cp_step=0)
+    users = ladder_users(rng, (201,), (1000,))
+    symbols = region_symbols(rng, single, users, cp_samples=0)
+    for subcarrier in ranging_subcarriers(single):
+        sign = -1 if subcarrier % 2 else 1
+        tones = symbols[0][subcarrier]
+        assert all(model.TONE_MIN < part for tone in tones for part in tone), subcarrier
+        symbols[1][subcarrier] = tuple((sign * tone[0], sign * tone[1]) for tone in tones)
+    entries += packet_entries(single) + region_entries(symbols)
+    notes.append(user_note(1, users, ", factor 0x14, limit 1, cp step 0, symbol 1 is symbol 0 "
+                                     "with odd subcarriers negated"))
+
+    users = ladder_users(rng, (88, 9), (1000, 700))
+    entries += packet_entries(config) + region_entries(region_symbols(rng, config, users))
+    notes.append(user_note(2, users, ", first configuration again"))
+    notes += slope_notes(entries)
+    write_case(name, entries, notes)
+
+
 CASES = [
     ("workload", build_workload),
     ("one_user", build_one_user),
@@ -814,6 +861,7 @@ CASES = [
     ("reset_mid", build_reset_mid),
     ("reset_min", build_reset_min),
     ("framing", build_framing),
+    ("zero_slope", build_zero_slope),
 ]
 
 

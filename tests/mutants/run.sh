@@ -1,20 +1,25 @@
 #!/bin/bash
-# Seed-0 region against mutant 95 of rcd_peak.sv: run.sh OUT_DIR
+# Seed-0 region against mutant 95 of rcd_peak.sv, and on a netlist: run.sh OUT_DIR [NETLIST]
 set -uo pipefail
 
-if [ $# -ne 1 ]; then
-    echo "usage: tests/mutants/run.sh OUT_DIR"
+if [ $# -lt 1 ] || [ $# -gt 2 ]; then
+    echo "usage: tests/mutants/run.sh OUT_DIR [NETLIST]"
     exit 2
 fi
 mkdir -p "$1" || exit 1
 out=$(cd "$1" && pwd)
+netlist=${2:-${NETLIST:-}}
+if [ -n "$netlist" ]; then
+    [ -f "$netlist" ] || { echo "seed-0 case: FAIL, netlist $netlist is missing"; exit 1; }
+    netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+fi
 cd "$(dirname "$0")/../.."
 here=tests/mutants
 threads=${MUTANTS_THREADS:-2}
 started=$SECONDS
 
 stop() {
-    echo "mutant 95: FAIL, $1 ($(( SECONDS - started )) s)"
+    echo "seed-0 case: FAIL, $1 ($(( SECONDS - started )) s)"
     exit 1
 }
 
@@ -75,6 +80,13 @@ build() {
     for source in "${sources[@]}"; do
         if [ "$source" = rtl/rcd_peak.sv ]; then files+=("$peak"); else files+=("$source"); fi
     done
+    build_files "$name" "${files[@]}"
+}
+
+build_files() {
+    local name=$1
+    shift
+    local files=("$@")
     rm -rf "$out/$name"
     mkdir -p "$out/$name"
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -109,13 +121,47 @@ echo "clean RTL: BENCH PASS ($(( SECONDS - started )) s)"
 build mutant "$out/mutant_rtl/rcd_peak.sv" || stop "the mutant bench did not build, see $out/mutant/build.log"
 run_case mutant
 status=$?
-if grep -q '^BENCH FAIL' "$out/mutant/run.log"; then
-    echo "mutant 95:"
-    grep '^BENCH FAIL' "$out/mutant/run.log" | head -6
-    echo "mutant 95: killed, $(( SECONDS - started )) s, logs in $out"
-    exit 0
-fi
 if grep -q '^BENCH PASS' "$out/mutant/run.log"; then
     stop "the mutant passed the seed-0 case, see $out/mutant/run.log"
 fi
-stop "the mutant run ended without a result line (exit $status), see $out/mutant/run.log"
+grep -q '^BENCH FAIL' "$out/mutant/run.log" \
+    || stop "the mutant run ended without a result line (exit $status), see $out/mutant/run.log"
+echo "mutant 95:"
+grep '^BENCH FAIL' "$out/mutant/run.log" | head -6
+echo "mutant 95: killed ($(( SECONDS - started )) s)"
+
+if [ -z "$netlist" ]; then
+    echo "netlist: none given (second argument or NETLIST=path), so the seed-0 case ran on the RTL only"
+    echo "seed-0 case: pass on the RTL, logs in $out"
+    exit 0
+fi
+
+# Cell models from the typical Liberty. The latch clock gate has no function
+# there, so clock_gate_cell.sv stands in for it.
+command -v yosys > /dev/null || stop "yosys is not installed"
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+[ -f "$liberty" ] || stop "Liberty $liberty is missing"
+mkdir -p "$out/cells"
+yosys -q -l "$out/cells/yosys.log" -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells/cells.v" \
+    > /dev/null 2>&1 || stop "yosys could not read $liberty, see $out/cells/yosys.log"
+grep -q '^module sg13g2_sdfrbpq_1(' "$out/cells/cells.v" || stop "no flop model in $out/cells/cells.v"
+grep -q '^module sg13g2_slgcp_1(' "$out/cells/cells.v" && stop "Liberty now models sg13g2_slgcp_1 as well"
+
+# Netlist must pass
+mapfile -t bench_files < <(python3 -c '
+import json
+print("\n".join(json.load(open("design.json"))["bench"]["files"]))
+')
+[ ${#bench_files[@]} -gt 0 ] || stop "design.json names no bench file"
+build_files netlist "$out/cells/cells.v" "$netlist" "${bench_files[@]}" \
+    || stop "the netlist bench did not build, see $out/netlist/build.log"
+run_case netlist
+status=$?
+last=$(grep '^BENCH ' "$out/netlist/run.log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$out/netlist/run.log"; then
+    echo "netlist $netlist:"
+    grep '^BENCH ' "$out/netlist/run.log" | head -6
+    stop "the netlist did not pass the seed-0 case (exit $status), see $out/netlist/run.log"
+fi
+echo "netlist $netlist: BENCH PASS"
+echo "seed-0 case: pass on the RTL and the netlist, $(( SECONDS - started )) s, logs in $out"
