@@ -1,5 +1,5 @@
 #!/bin/bash
-# Mutant proofs: run.sh [--selftest] [OUTPUT_DIR]
+# Formal proofs: run.sh [--selftest] [OUTPUT_DIR]
 set -uo pipefail
 
 selftest=0
@@ -39,6 +39,7 @@ cases=(
     "27 - pass"
     "101 - pass"
     "2 - pass"
+    "cordic_zero prove pass"
 )
 # Mutant 15's proof is undecided (README), so it is not run here; its task stays in mutant_15.sby.
 if [ "$selftest" -eq 1 ]; then
@@ -51,8 +52,21 @@ if [ "$selftest" -eq 1 ]; then
         "101-bad - fail"
         "2-bad - fail"
         "15-bad selftest fail"
+        "cordic_zero low_bits fail"
+        "cordic_zero release fail"
     )
 fi
+
+# Zero test copies
+# 1.0's unit is renamed to sit next to the new one. The bad input of the
+# low_bits task tests only the low half of x.
+cordic_copies() {
+    local work=$1
+    sed 's/^module rcd_cordic\b/module rcd_cordic_release/' ../../rtl_1.0/rcd_cordic.sv > "$work/release.sv"
+    sed "s/assign timing = x == '0 ?/assign timing = x[15:0] == '0 ?/" ../../rtl/rcd_cordic.sv > "$work/low_bits.sv"
+    grep -c '^module rcd_cordic_release\b' "$work/release.sv" | grep -qx 1 \
+        && grep -c "x\[15:0\] == '0 ?" "$work/low_bits.sv" | grep -qx 1
+}
 
 prove() {
     local mutant=$1 task=$2 expect=$3
@@ -63,16 +77,25 @@ prove() {
     rm -rf "$work"
     mkdir -p "$work"
 
-    if ! python3 mutate.py "$mutant" "$work/mutant.sv" > "$work/mutate.log" 2>&1; then
-        printf '%-22s %-6s %s\n' "$name" - "not run (generator failed, see $work/mutate.log)"
+    local script=mutant_${mutant%%-*}.sby
+    local generated
+    if [ "$mutant" = cordic_zero ]; then
+        script=cordic_zero.sby
+        cordic_copies "$work" > "$work/generate.log" 2>&1
+    else
+        python3 mutate.py "$mutant" "$work/mutant.sv" > "$work/generate.log" 2>&1
+    fi
+    generated=$?
+    if [ "$generated" -ne 0 ]; then
+        printf '%-22s %-6s %s\n' "$name" - "not run (generator failed, see $work/generate.log)"
         failures=$((failures + 1))
         return
     fi
 
     local started=$SECONDS
-    local arguments=(-f -d "$work/sby" "mutant_${mutant%%-*}.sby")
+    local arguments=(-f -d "$work/sby" "$script")
     [ "$task" = - ] || arguments+=("$task")
-    FORMAL_MUTANT=$work/mutant.sv timeout "$limit" sby "${arguments[@]}" > "$work/sby.log" 2>&1
+    FORMAL_MUTANT=$work/mutant.sv FORMAL_WORK=$work timeout "$limit" sby "${arguments[@]}" > "$work/sby.log" 2>&1
     local code=$?
     seconds=$((SECONDS - started))
 
