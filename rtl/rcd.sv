@@ -445,4 +445,14 @@ module rcd #(
     .rpt_ready   (rpt_ready)
   );
 
+  // Cancel gate check
+  // An edge of the cancel clock while its enable is low finds the unit idle
+  // and changes no output, so only this check sees a gate held open.
+  always_ff @(posedge cancel_clk) begin
+    if (checks_on) begin
+      assert (cancel_clock_on || scan_en)
+        else $error("rcd: cancel clock edge while the gate enable is low");
+    end
+  end
+
 endmodule
