@@ -267,6 +267,20 @@ verdict broadcast_copies [expr {$expected > 0 && [dict size $synthesized] == $ex
 # They are placed at detailed placement, so earlier stages have none to check.
 set spares_placed [expr {![regexp {^[2-6]_} $stage]}]
 if {!$spares_placed} { puts "note   spare cells are placed at detailed placement and are not checked at $stage" }
+# A build of 1.1 names the spare gates that its patch wired: their listed pins must be on the listed nets, and their
+# other inputs stay tied.
+set patch_pins {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^spare_gate\s+(\S+)\s+\S+\s+(\{.*\})\s*$} $line -> name pins]} {
+            dict set patch_pins $name [lindex $pins 0]
+        }
+    }
+    close $file
+    if {[dict size $patch_pins] == 0} { error "no spare_gate line in $::env(SPARES_USED)" }
+}
+set wired {}
 set clusters {}
 set spare_count 0
 set mix {}
@@ -295,7 +309,13 @@ foreach inst [$block getInsts] {
                 if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
             }
         }
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $patch_pins [$inst getName] $pin]} {
+            set wanted [dict get $patch_pins [$inst getName] $pin]
+            if {$net eq "NULL" || [$net getName] ne $wanted} { lappend wired "[$inst getName]/$pin not on $wanted" }
+            continue
+        }
+        if {$pin eq "CLK"} {
             set from_port [expr {$net ne "NULL" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}]
             set tied [expr {$from_port || ($driver ne "" && ![string match spare_* $driver])}]
         } else {
@@ -317,6 +337,21 @@ if {$spares_placed} {
         [format "%d spare cells (planned %d) in %d clusters, %.2f%% of the %d other cells" $spare_count $planned [dict size $clusters] $share $other_cells]
     verdict spare_ties [expr {[llength $loose] == 0}] \
         "[llength $loose] spare pins or cells off their ties or dont_touch rule [lrange $loose 0 4]"
+    if {[dict size $patch_pins]} {
+        foreach name [dict keys $patch_pins] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { lappend wired "$name missing"; continue }
+            foreach {pin net_name} [dict get $patch_pins $name] {
+                if {[$inst findITerm $pin] eq "NULL"} { lappend wired "$name has no $pin"; continue }
+                set net [[$inst findITerm $pin] getNet]
+                if {[[$inst findITerm $pin] isOutputSignal] && ($net eq "NULL" || [$net getName] ne $net_name)} {
+                    lappend wired "$name/$pin not on $net_name"
+                }
+            }
+        }
+        verdict spares_used [expr {[llength $wired] == 0}] \
+            "[dict size $patch_pins] spare gates wired by the patch, [llength $wired] pins off the patch's nets [lrange $wired 0 4]"
+    }
 
     # Each cluster's cells lie close together, and every core point outside the macros lies within reach of a cluster.
     set centres {}
