@@ -18,7 +18,13 @@ if [ -n "$input" ]; then
     input=$(cd "$input" && pwd)
 fi
 cd "$(dirname "$0")/../.."
-input=${input:-$PWD/build/rcd}
+input=${input:-$PWD/build/rcd_1.1}
+# A build of 1.1 has no placement stages: those come from its base, 1.0's layout.
+base=${OWN_CHECKS_BASE:-build/rcd}
+[ -d "$base" ] || { echo "own checks: FAIL, base folder $base is missing"; exit 1; }
+base=$(cd "$base" && pwd)
+# The spare gates that 1.1's patch wires are not on their ties.
+spares_used=${OWN_CHECKS_SPARES_USED:-$PWD/flow/eco_b7_patch.tcl}
 work=${OWN_CHECKS_WORK:-build/own_checks}
 threads=${OWN_CHECKS_THREADS:-2}
 mkdir -p "$work"
@@ -57,8 +63,8 @@ generator_failed() {
 fault="tone_valid 0.48 um off the 2 um pin pitch"
 case_dir=$work/floorplan
 mkdir -p "$case_dir"
-ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
-if FAULT_SOURCE=$input/6_scan_stitch.odb FAULT_TARGET=$case_dir/6_scan_stitch.odb \
+ln -sf "$base/1_synth.v" "$case_dir/1_synth.v"
+if FAULT_SOURCE=$base/6_scan_stitch.odb FAULT_TARGET=$case_dir/6_scan_stitch.odb \
         openroad_run $here/pin_off_pitch.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/6_scan_stitch.odb" ]; then
     FLOW_BUILD=$case_dir CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
     verdict check_floorplan.tcl "$fault" '^FAIL +pin_placement +tone_valid 2\.48 um after' \
@@ -68,13 +74,14 @@ else
 fi
 
 # Floorplan check on the routed database with one spare cell removed
-fault="spare_4_2_cell_3 removed from the routed database"
+fault="spare_0_0_cell_3 removed from the routed database"
 case_dir=$work/spare
 mkdir -p "$case_dir"
 ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
 if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
         openroad_run $here/spare_removed.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
-    FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
+    SPARES_USED=$spares_used FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/check_floorplan.tcl \
+        > "$case_dir/check.log" 2>&1
     verdict check_floorplan.tcl "$fault" '^FAIL +spare_count +539 spare cells' \
         'checks failed$' $? "$case_dir/check.log"
 else
@@ -147,13 +154,30 @@ else
     generator_failed check_liberty.py "$fault" "$case_dir/generate.log"
 fi
 
+# GDS base layer compare on a layout with one logic cell moved
+fault="one logic cell of final.gds moved 3 um east"
+case_dir=$work/gds_base
+mkdir -p "$case_dir"
+if ${PYTHON_EXE:-python3} $here/gds_cell_moved.py "$input/final.gds" "$case_dir/final.gds" > "$case_dir/generate.log" 2>&1; then
+    ${PYTHON_EXE:-python3} scripts/gds_base_compare.py "$input/final.gds" "$case_dir/final.gds" --threads "$threads" \
+        --report "$case_dir/check.rpt" > "$case_dir/check.log" 2>&1
+    verdict gds_base_compare.py "$fault" '^FAIL +Activ\.drawing +1/0 .* XOR within ' \
+        '^GDS BASE LAYERS: (SAME|DIFFER)$' $? "$case_dir/check.log"
+else
+    generator_failed gds_base_compare.py "$fault" "$case_dir/generate.log"
+fi
+
 # Good inputs: the netlist checks always, the OpenROAD checks on request
 python3 scripts/scan_shift.py "$input/final.v" --work "$work/scan_shift/good" > "$work/scan_shift/good.log" 2>&1
 verdict scan_shift.py "good input final.v" pass '^scan shift: (pass|FAIL), .* chains' $? "$work/scan_shift/good.log"
 FOURSTATE_WORK=$work/fourstate/good scripts/fourstate.sh "$input/1_synth.v" > "$work/fourstate/good.log" 2>&1
 verdict fourstate.sh "good input 1_synth.v" pass '^fourstate: (pass|FAIL), .*, [0-9]+ s$' $? "$work/fourstate/good.log"
+${PYTHON_EXE:-python3} scripts/gds_base_compare.py "$input/final.gds" "$input/final.gds" --threads "$threads" \
+    > "$work/gds_base/good.log" 2>&1
+verdict gds_base_compare.py "good input final.gds against itself" pass '^GDS BASE LAYERS: (SAME|DIFFER)$' $? \
+    "$work/gds_base/good.log"
 if [ "$with_good" -eq 1 ]; then
-    FLOW_BUILD=$input CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
+    FLOW_BUILD=$base CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
     verdict check_floorplan.tcl "good input 6_scan_stitch.odb" pass 'checks failed$' $? "$work/floorplan/good.log"
     FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$work/clock/good.log" 2>&1
     verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast) ' $? "$work/clock/good.log"

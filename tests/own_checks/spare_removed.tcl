@@ -1,7 +1,7 @@
 # Floorplan fault: one spare cell removed from the routed database
 set source $::env(FAULT_SOURCE)
 set target $::env(FAULT_TARGET)
-set name spare_4_2_cell_3
+set name spare_0_0_cell_3
 
 read_db $source
 set block [ord::get_db_block]
