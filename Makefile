@@ -70,7 +70,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	cd $(BASE_SOURCES) && sha256sum --check --quiet --strict $(CURDIR)/rtl_1.0/release_1.0.sha256 \
 		&& [ "$$(ls rtl/*.sv | LC_ALL=C sort)" = "$$(awk '{print $$2}' $(CURDIR)/rtl_1.0/release_1.0.sha256 | LC_ALL=C sort)" ]
 	$(BASE_ORFS) clean_synth
-	$(BASE_ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	$(BASE_ORFS) synth 2>&1 | tee $(abspath $(BUILD))/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/rcd/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 
