@@ -250,7 +250,7 @@ formal:
 	tests/formal/run.sh $(BUILD)/formal
 	tests/formal/run.sh --selftest $(BUILD)/formal_selftest
 
-# Mutant 95 on the RTL, against a seed-0 case that sign-off's mutant simulation cannot run
+# Mutants 95 and 15 on the RTL, which sign-off's mutant simulation cannot kill, and the seed-0 case on a netlist
 # Review B7's case on the RTL, and on 1.0's rcd_cordic, where it must fail
 b7-test:
 	tests/b7/run.sh $(BUILD)/b7

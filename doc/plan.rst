@@ -506,11 +506,13 @@ Known weaknesses
   matches bit for bit.
 * Seven of the mutants in sign-off's draw survive the bench. Five of them,
   and a lost reset from an earlier draw, are proved with SBY to change no
-  output (*Mutant proofs*). Mutant 95 does change an output, on a seed-0
+  output (*Formal proofs*). Mutant 95 does change an output, on a seed-0
   region that sign-off's mutant simulation cannot run (its Verilator build of
   the read_slang netlist loses the control unit's code list), so an own test
-  kills it on the RTL (*Mutant 95 on the RTL*). The proof for mutant 15, the
-  cancel unit's clock gate held open, is undecided, and it still survives.
+  kills it on the RTL (*Mutant tests on the RTL*). The proof for mutant 15, the
+  cancel unit's clock gate held open, is undecided. Since release 1.1 an
+  assertion beside that gate catches it in the same own test, but sign-off's
+  mutant simulation keeps no assertion and still lists it as a survivor.
 * The RTL's assertions are enabled once the synchronized reset is released, not
   once a reset has been seen. An RTL simulation that starts from random state
   without any reset can fire them falsely. The sign-off's RTL runs start from

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Seed-0 region against mutant 95 of rcd_peak.sv, and on a netlist: run.sh OUT_DIR [NETLIST]
+# Mutants 95 and 15 on the RTL, and the seed-0 region on a netlist: run.sh OUT_DIR [NETLIST]
 set -uo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
@@ -10,7 +10,7 @@ mkdir -p "$1" || exit 1
 out=$(cd "$1" && pwd)
 netlist=${2:-${NETLIST:-}}
 if [ -n "$netlist" ]; then
-    [ -f "$netlist" ] || { echo "seed-0 case: FAIL, netlist $netlist is missing"; exit 1; }
+    [ -f "$netlist" ] || { echo "mutant tests: FAIL, netlist $netlist is missing"; exit 1; }
     netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 fi
 cd "$(dirname "$0")/../.."
@@ -19,7 +19,7 @@ threads=${MUTANTS_THREADS:-2}
 started=$SECONDS
 
 stop() {
-    echo "seed-0 case: FAIL, $1 ($(( SECONDS - started )) s)"
+    echo "mutant tests: FAIL, $1 ($(( SECONDS - started )) s)"
     exit 1
 }
 
@@ -53,7 +53,9 @@ for name in design["files"] + design["bench"]["files"]:
 period=${design[0]}
 bench_top=${design[1]}
 sources=("${design[@]:2}")
-grep -qx rtl/rcd_peak.sv < <(printf '%s\n' "${sources[@]}") || stop "design.json does not list rtl/rcd_peak.sv"
+for source in rtl/rcd_peak.sv rtl/rcd.sv; do
+    grep -qx $source < <(printf '%s\n' "${sources[@]}") || stop "design.json does not list $source"
+done
 
 # Seed-0 case
 root=$out/root
@@ -63,6 +65,9 @@ python3 model/gen_cases.py --out "$root/tests/cases" seed_zero > "$out/case.log"
     || stop "the case generator stopped, see $out/case.log"
 [ -s "$root/tests/cases/seed_zero.stim" ] && [ -s "$root/tests/cases/seed_zero.expect" ] \
     || stop "the case generator wrote no seed_zero files"
+ordinary=one_user
+cp "tests/cases/$ordinary.stim" "tests/cases/$ordinary.expect" "$root/tests/cases/" \
+    || stop "tests/cases has no $ordinary case"
 
 # Mutant 95: the skip of the third reported code (n = 2) is stuck at 0
 original="if (n < int'(skip_count) && index == skip_code\[n\]) begin"
@@ -73,12 +78,24 @@ changed=$(diff rtl/rcd_peak.sv "$out/mutant_rtl/rcd_peak.sv" | grep -c '^>')
 [ "$changed" -eq 1 ] || stop "the mutant patch changed $changed lines of rcd_peak.sv instead of one"
 diff rtl/rcd_peak.sv "$out/mutant_rtl/rcd_peak.sv" > "$out/mutant_rtl/rcd_peak.diff"
 
+# Mutant 15: the enable of the cancel unit's clock gate is stuck at 1. Sign-off
+# places the stuck-at on the GATE pin of u_clock_gate_cancel.u_cell, and tying
+# the enable port of that instance to 1 drives the same pin.
+gate_enable='^\( *\.enable *\)(cancel_clock_on),$'
+found=$(grep -c "$gate_enable" rtl/rcd.sv)
+[ "$found" -eq 1 ] || stop "rcd.sv connects cancel_clock_on to an enable on $found lines instead of one"
+mkdir -p "$out/mutant_15_rtl"
+sed "/rcd_clock_gate u_clock_gate_cancel (/,/);/s/$gate_enable/\1(1'b1),/" rtl/rcd.sv > "$out/mutant_15_rtl/rcd.sv"
+changed=$(diff rtl/rcd.sv "$out/mutant_15_rtl/rcd.sv" | grep -c '^>')
+[ "$changed" -eq 1 ] || stop "the mutant 15 patch changed $changed lines of rcd.sv instead of one"
+diff rtl/rcd.sv "$out/mutant_15_rtl/rcd.sv" > "$out/mutant_15_rtl/rcd.diff"
+
 # Bench build, as the sign-off bench is built
 build() {
-    local name=$1 peak=$2
+    local name=$1 original=${2:-} copy=${3:-}
     local files=()
     for source in "${sources[@]}"; do
-        if [ "$source" = rtl/rcd_peak.sv ]; then files+=("$peak"); else files+=("$source"); fi
+        if [ "$source" = "$original" ]; then files+=("$copy"); else files+=("$source"); fi
     done
     build_files "$name" "${files[@]}"
 }
@@ -101,13 +118,13 @@ build_files() {
 
 # One run of the case, from the folder that holds tests/cases
 run_case() {
-    local name=$1
-    (cd "$root" && timeout 120 "$out/$name/obj/bench" +verilator+seed+1 +test=seed_zero +period_ns="$period") \
-        > "$out/$name/run.log" 2>&1
+    local name=$1 test=${2:-seed_zero} log=${3:-run.log}
+    (cd "$root" && timeout 120 "$out/$name/obj/bench" +verilator+seed+1 +test="$test" +period_ns="$period") \
+        > "$out/$name/$log" 2>&1
 }
 
 # Clean RTL must pass
-build clean rtl/rcd_peak.sv || stop "the clean bench did not build, see $out/clean/build.log"
+build clean || stop "the clean bench did not build, see $out/clean/build.log"
 run_case clean
 status=$?
 last=$(grep '^BENCH ' "$out/clean/run.log" | tail -1)
@@ -116,9 +133,17 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$o
     stop "the clean RTL did not pass (exit $status), see $out/clean/run.log"
 fi
 echo "clean RTL: BENCH PASS ($(( SECONDS - started )) s)"
+run_case clean $ordinary $ordinary.log
+status=$?
+last=$(grep '^BENCH ' "$out/clean/$ordinary.log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|%Error' "$out/clean/$ordinary.log"; then
+    grep '^BENCH \|%Error' "$out/clean/$ordinary.log" | head -6
+    stop "the clean RTL did not pass $ordinary (exit $status), see $out/clean/$ordinary.log"
+fi
+echo "clean RTL, $ordinary: BENCH PASS ($(( SECONDS - started )) s)"
 
 # Mutated RTL must fail on a report
-build mutant "$out/mutant_rtl/rcd_peak.sv" || stop "the mutant bench did not build, see $out/mutant/build.log"
+build mutant rtl/rcd_peak.sv "$out/mutant_rtl/rcd_peak.sv" || stop "the mutant bench did not build, see $out/mutant/build.log"
 run_case mutant
 status=$?
 if grep -q '^BENCH PASS' "$out/mutant/run.log"; then
@@ -130,9 +155,27 @@ echo "mutant 95:"
 grep '^BENCH FAIL' "$out/mutant/run.log" | head -6
 echo "mutant 95: killed ($(( SECONDS - started )) s)"
 
+# Mutant 15 must stop at the cancel gate check
+message="rcd: cancel clock edge while the gate enable is low"
+build mutant_15 rtl/rcd.sv "$out/mutant_15_rtl/rcd.sv" \
+    || stop "the mutant 15 bench did not build, see $out/mutant_15/build.log"
+run_case mutant_15 $ordinary
+status=$?
+if grep -q '^BENCH PASS' "$out/mutant_15/run.log"; then
+    stop "mutant 15 was not caught, it passed $ordinary, see $out/mutant_15/run.log"
+fi
+first=$(grep -m 1 '^BENCH FAIL\|%Error\|%Fatal\|Assertion' "$out/mutant_15/run.log")
+if [ $status -eq 0 ] || [[ "$first" != *"$message"* ]]; then
+    grep '^BENCH \|%Error\|%Fatal' "$out/mutant_15/run.log" | head -6
+    stop "mutant 15 was not caught by the cancel gate check (exit $status), see $out/mutant_15/run.log"
+fi
+echo "mutant 15:"
+grep "$message" "$out/mutant_15/run.log" | head -3
+echo "mutant 15: killed ($(( SECONDS - started )) s)"
+
 if [ -z "$netlist" ]; then
     echo "netlist: none given (second argument or NETLIST=path), so the seed-0 case ran on the RTL only"
-    echo "seed-0 case: pass on the RTL, logs in $out"
+    echo "mutant tests: pass on the RTL, logs in $out"
     exit 0
 fi
 
@@ -164,4 +207,4 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$o
     stop "the netlist did not pass the seed-0 case (exit $status), see $out/netlist/run.log"
 fi
 echo "netlist $netlist: BENCH PASS"
-echo "seed-0 case: pass on the RTL and the netlist, $(( SECONDS - started )) s, logs in $out"
+echo "mutant tests: pass on the RTL and the netlist, $(( SECONDS - started )) s, logs in $out"
