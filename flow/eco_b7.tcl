@@ -69,6 +69,9 @@ proc rewire {name pin from to} {
     lappend ::touched $from $to
 }
 
+# Incremental global routing starts ahead of the patch, so that it sees every net that the patch creates or changes.
+# Started after it, it left the new nets without guides, and the router without them (first trial).
+global_route -start_incremental
 source flow/eco_b7_patch.tcl
 set touched [lsort -unique $touched]
 puts "ECO: [llength $touched] nets touched: $touched"
@@ -78,7 +81,6 @@ report_worst_slack -min -digits 3
 # Routing of the touched nets
 # Their old wires go, since they reach pins that have left the net. The router keeps every other wire unless it must
 # move one to clear a conflict with the new ones.
-global_route -start_incremental
 foreach name $touched {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -88,6 +90,12 @@ detailed_route -output_drc $::build_dir/reports/14_eco_b7_drc.rpt -droute_end_it
 if {[check_antennas -report_file $::build_dir/reports/14_eco_b7_antenna.rpt]} {
     error "ECO: antenna violations after routing, see 14_eco_b7_antenna.rpt"
 }
+set unrouted {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} { error "ECO: [llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]" }
 
 # The final set, written ahead of extraction, which drops the router's patches from the block
 save_stage 14_eco_b7
@@ -101,6 +109,27 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build_dir/final.spef
 set unjoined [string trim [exec python3 scripts/spef_opens.py $::build_dir/final.spef]]
 if {$unjoined ne ""} { error "final.spef leaves pins unjoined: [lrange [split $unjoined \n] 0 9]" }
+# Every touched net must have its own parasitics, which spef_opens.py does not ask. SPEF and odb escape names
+# differently, so they are compared without their backslashes.
+set file [open $::build_dir/final.spef]
+set spef_ids {}
+set spef_nets {}
+foreach line [split [read $file] \n] {
+    lassign [split $line " "] first second
+    if {$first eq "*D_NET"} {
+        dict set spef_nets $second 1
+    } elseif {[string match {\*[0-9]*} $first] && $second ne ""} {
+        dict set spef_ids [string map {\\ ""} $second] $first
+    }
+}
+close $file
+set missing {}
+foreach name $touched {
+    if {[llength [[$block findNet $name] getITerms]] < 2} continue
+    set bare [string map {\\ ""} $name]
+    if {![dict exists $spef_ids $bare] || ![dict exists $spef_nets [dict get $spef_ids $bare]]} { lappend missing $name }
+}
+if {[llength $missing]} { error "final.spef has no parasitics for [llength $missing] touched nets: [lrange $missing 0 9]" }
 
 # Patch paths at each corner, against the corner's parasitics
 foreach corner {slow fast} {
