@@ -14,7 +14,7 @@ Views
 -----
 
 ``make views`` builds every hand-off view from ``final.odb``, the database
-that sign-off signs off, into ``build/rcd/views/``. The LEF abstract, both
+that sign-off signs off, into ``build/rcd_1.1/views/``. The LEF abstract, both
 timing models, the constraints and the pin list are also committed under
 ``views/`` (``make views-commit`` copies them there), and sign-off's rebuilt
 check compares each committed file with a fresh build. Each of these files
@@ -225,12 +225,29 @@ gates are held open by ``scan_en``. In capture mode (``test_mode`` high,
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and ``scan_out``
 has no meaning.
 
+Release 1.1
+-----------
+
+Release 1.1 fixes review row B7 and changes nothing else in the function. It
+is a metal-only change of release 1.0. The patch wires 37 of the spare gates
+that 1.0 placed, so every cell, its place, the fill, the clock tree, the pins,
+the outline and the supply grid are 1.0's. Its GDS is identical to 1.0's on
+every layer below Metal1 and on TopVia1 to TopMetal2, so 1.0's base masks
+serve 1.1, and only Metal1 to Metal5 and their vias change.
+
+The top must take again the GDS, the netlist (``rcd.v``), both SPEF files and
+both Liberty models. The LEF abstract, the pin list and the functional SDC are
+the same files as in 1.0. The models moved by at most 7.6 ps, on the setup
+arc of ``rpt_ready`` at the slow corner, whose paths into the report queue now
+run beside the patch's new wires. Other arcs moved by 3.2 ps or less. The
+figures below are those of 1.1's layout.
+
 Known errata
 ------------
 
-* The timing word is 18182 when every slope term of a code is zero (review
-  row B7). It will be fixed by a functional ECO after release, using spare
-  cells, so that the word is 0 in that case.
+* Release 1.0 reports timing word 18182 when the slope sums of a code add up
+  to zero (review row B7). Release 1.1 reports 0 there. It is the only
+  functional change from 1.0 to 1.1.
 * The timing estimate is poor with two users, and the workload finds 29 of 32
   placed users. Both follow from the specified arithmetic (plan, *Known
   weaknesses*).

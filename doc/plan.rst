@@ -433,7 +433,10 @@ NAND2, one inverter) over nine clusters, six levels deep, and one MUX2 that
 forms the new enable near the report. It moves three existing pins to the
 new enable and takes no spare flop. scripts/eco_patch_map.py maps it on
 release 1.0's database, nearest clusters first, and writes
-flow/eco_b7_patch.tcl, which the ECO stage applies.
+flow/eco_b7_patch.tcl, which the ECO stage applies. The stage routes the 90
+nets that the patch touches (37 new, 36 bits of x, the old enable and 16 tie
+nets) on Metal1 to Metal5. The detailed router also moves a few neighbouring
+nets where the new wires conflict with them, 11 in release 1.1.
 
 Power grid
 ----------
