@@ -39,6 +39,15 @@ Run       Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC
 7         b150c54   ECO          +0.227     0.00        +0.038     n/a       0      n/a          ``run7_clean.rst``
 7         b150c54   sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run7_clean.rst``
 7         4b374c9   release      +0.163     0.00        +0.032     n/a       0      892,405      ``run7_release.txt``
+T1        (e)       B7 ECO       n/a        n/a         n/a        n/a       0      n/a          ``run9_release_1_1.rst``
+T2        (e)       B7 ECO       +0.133     0.00        +0.032     n/a       0      n/a          ``run9_release_1_1.rst``
+T2        (e)       sign-off     n/a        n/a         n/a        n/a       n/a    n/a          ``run9_release_1_1.rst``
+8         e0725fd   synthesis    n/a        n/a         n/a        n/a       n/a    n/a          ``run9_release_1_1.rst``
+8         3cae5d6   placement    n/a        n/a         n/a        n/a       n/a    n/a          ``run9_release_1_1.rst``
+T3        2b79640   B7 ECO       +0.133     0.00        +0.032     n/a       0      n/a          ``run9_release_1_1.rst``
+T3        (f)       sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release_1_1.rst``
+9         71b13a1   B7 ECO       +0.133     0.00        +0.032     n/a       0      n/a          ``run9_release_1_1.rst``
+9         71b13a1   sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release_1_1.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -48,6 +57,15 @@ which differs from it in ingest only.
 The DRC column of the ECO row is the router's own check.
 (b) Synthesized cell area with the scan flops at their scan size, before
 placement buffers.
+(e) Trials of the B7 ECO stage from the working tree on a copy of run 7's
+layout. T1 stopped at the router's DRC report (no reports folder). T2 left
+the patch's new nets unrouted, which sign-off's ``parasitics`` check found,
+and its ``frozen`` check failed on a misread ``layers`` key. Run 8 stopped
+after synthesis (log path), and its second start was stopped by us at
+global placement once T2 had shown the missing routes.
+(f) T3's layout (the ECO of 2b79640) with sign-off's configuration of
+71b13a1; its new-RTL netlist was synthesized before the cancel gate check,
+which adds no logic.
 
 Cell counts by ``LANES``
 ------------------------

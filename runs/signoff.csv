@@ -8,8 +8,8 @@ rcd,exceptions,9
 rcd,hold_slack_ns,0.031615
 rcd,max_delays_ns,8.333
 rcd,period_ns,8.333
-rcd,power_mw,58.5481
-rcd,setup_slack_ns,0.162607
-rcd,synth_cells,109175
+rcd,power_mw,58.5514
+rcd,setup_slack_ns,0.162583
+rcd,synth_cells,109423
 rcd,timed_endpoints,41710
-rcd,wire_length_um,2.77503e+06
+rcd,wire_length_um,2.78703e+06
