@@ -48,6 +48,7 @@ T3        2b79640   B7 ECO       +0.133     0.00        +0.032     n/a       0  
 T3        (f)       sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release_1_1.rst``
 9         71b13a1   B7 ECO       +0.133     0.00        +0.032     n/a       0      n/a          ``run9_release_1_1.rst``
 9         71b13a1   sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release_1_1.rst``
+9         ac03d93   release      +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
