@@ -6,8 +6,8 @@ commit 71b13a1 with an empty build folder, on 8 threads. It built release
 1.0's layout in ``build/rcd`` from ``rtl/`` with 1.0's two changed files from
 ``rtl_1.0/``, applied the B7 patch to 1.0's routed database in
 ``build/rcd_1.1``, synthesized the new RTL for equivalence, wrote the views,
-ran the whole sign-off against 1.1 and then every own check. Release 1.0's layout was
-complete after 64 minutes, the ECO stage took 9, the GDS, views and the new
+ran the whole sign-off against 1.1 and then every own check. Release 1.0's
+layout was complete after 64 minutes, the ECO stage took 9, the GDS, views and the new
 RTL's synthesis 6, the sign-off run 49 (most of it drc, 2,926 s) and the own
 checks 20. The whole ``make signoff`` took 147 minutes, with the CI and a
 trial sign-off sharing the machine for part of it.
@@ -26,9 +26,12 @@ The base is release 1.0's layout
 The base synthesis runs in a staged folder that holds ``rtl/`` with
 ``rtl_1.0/rcd_cordic.sv`` and ``rtl_1.0/rcd.sv`` in place, checked against
 the checksums of 1.0's RTL. Its netlist came out byte-identical to run 7's,
-and so did every database from the floorplan to the final database, netlist and DEF of 1.0's timing ECO (the GDS
-differs only in its time stamp, and our own compare found every layer equal). 1.0's layout is
-therefore rebuilt exactly from main, and ``[frozen]`` compares 1.1 with it.
+and so did every database from the floorplan to the final database, netlist
+and DEF of 1.0's timing ECO. The GDS streamed from that DEF is as long as run
+7's and differs in 2,274 scattered bytes, which we take to be the time stamps
+that each of its 378 cells carries; it was not compared with run 7's layer by
+layer. 1.0's layout is therefore rebuilt exactly from main, and ``[frozen]``
+compares 1.1 with its database.
 
 The patch
 ---------
