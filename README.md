@@ -119,7 +119,7 @@ wiring), the GDS base-layer compare against 1.0, the Liberty model check, the
 clock report, the cells by unit, a scan shift through all eight chains of the
 final netlist, a four-state start-up run, the mutant tests with the seed-0
 case on 1.1's final netlist, and the planted-fault self-test, where each own
-check fails on its fault. `signoff/pending` is empty. `.ci/run` passed at commit 690de61 in 20 minutes with an empty HOME, on this machine with `THREADS=4`; it runs the bench with `zero_slope` and the B7 test. The commits after it change records and documents only.
+check fails on its fault. `signoff/pending` is empty. `.ci/run` passed at commit db57076 in 18 minutes with an empty HOME, on this machine; it runs the bench with `zero_slope` and the B7 test. The commits after it change records and documents only.
 
 Review B7 is fixed in release 1.1 (above). The surviving mutants of sign-off's
 draw are closed: the draw of 1.1's RTL numbers them 3, 15, 20, 27, 95, 97 and
