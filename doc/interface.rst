@@ -247,6 +247,14 @@ before it writes the next report, so ``rpt_ready`` held low eventually stops
 the detector, then ingest once all slots are taken, and then ``tone_ready``
 falls. No report is lost or reordered under back-pressure.
 
+Release 2.0 rebuilt the queue behind the ports. The ``rpt_data`` register is
+still its head, and the three other entries now form a circular buffer, so
+``rpt_ready`` only selects the head's next source instead of moving every
+entry. Every handshake, report and stall is the same cycle for cycle as in
+release 1.1. The one difference is in a value with no meaning: while
+``rpt_valid`` is low after the queue has emptied, ``rpt_data`` now keeps the
+last report, where 1.1 showed an older entry.
+
 A region that finds the detector idle is reported within the cycle budget of
 the plan (section *Cycle budget*), counted from the handshake of its last tone
 beat to the handshake of its end-of-region report, with ``rpt_ready`` high.

@@ -64,6 +64,8 @@ module rcd #(
   logic                 lane_seed_load;
   logic [15*LANES-1:0]  lane_seed;
   logic                 tile_valid;
+  logic                 tile_next;
+  logic                 broadcast_clk;
   logic [1:0]           tile_word;
   logic [24*LANES-1:0]  lane_energy;
   logic [95:0]          group_tile [GROUPS];
@@ -133,6 +135,7 @@ module rcd #(
   rcd_ingest u_ingest (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .test_enable   (scan_en),
     .checks_on     (checks_on),
     .port_enable   (port_enable),
     .tone_ready    (tone_ready),
@@ -155,6 +158,7 @@ module rcd #(
   rcd_slots u_slots (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .test_enable    (scan_en),
     .checks_on      (checks_on),
     .slot_free      (slot_free),
     .fill_base      (fill_base),
@@ -178,6 +182,7 @@ module rcd #(
   rcd_bank_port u_bank_0 (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
     .checks_on    (checks_on),
     .a_write      (ingest_write[0]),
     .a_addr       (ingest_addr[8:0]),
@@ -194,6 +199,7 @@ module rcd #(
   rcd_bank_port u_bank_1 (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
     .checks_on    (checks_on),
     .a_write      (ingest_write[1]),
     .a_addr       (ingest_addr[17:9]),
@@ -210,6 +216,7 @@ module rcd #(
   rcd_bank_port u_bank_2 (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
     .checks_on    (checks_on),
     .a_write      (ingest_write[2]),
     .a_addr       (ingest_addr[26:18]),
@@ -226,6 +233,7 @@ module rcd #(
   rcd_bank_port u_bank_3 (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
     .checks_on    (checks_on),
     .a_write      (ingest_write[3]),
     .a_addr       (ingest_addr[35:27]),
@@ -245,6 +253,7 @@ module rcd #(
   ) u_sweep (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .test_enable     (scan_en),
     .sweep_start     (sweep_start),
     .sweep_prime     (sweep_prime),
     .region_seed     (region_seed),
@@ -261,6 +270,7 @@ module rcd #(
     .lane_seed_load  (lane_seed_load),
     .lane_seed       (lane_seed),
     .tile_valid      (tile_valid),
+    .tile_next       (tile_next),
     .tile_word       (tile_word),
     .lane_energy     (lane_energy),
     .cancel_rd_valid (cancel_rd_valid),
@@ -273,11 +283,19 @@ module rcd #(
   );
 
   // Broadcast copies and lanes
+  // The copies load only the cycle before a sweep tile reaches the lanes.
+  rcd_clock_gate u_clock_gate_broadcast (
+    .clk         (clk),
+    .enable      (tile_next),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     rcd_broadcast #(
       .WIDTH (96)
     ) u_broadcast (
-      .clk    (clk),
+      .clk    (broadcast_clk),
       .rst_n  (rst_core_n),
       .tile_d (bank_tile),
       .tile_q (group_tile[g])
@@ -310,6 +328,7 @@ module rcd #(
   rcd_metric_store u_metric (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
     .checks_on    (checks_on),
     .sum_clear    (sum_clear),
     .drain_write  (drain_write),
@@ -326,6 +345,7 @@ module rcd #(
   ) u_peak (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .test_enable    (scan_en),
     .start          (peak_start),
     .energy_sum     (energy_sum),
     .factor         (region_factor),
@@ -429,6 +449,7 @@ module rcd #(
   rcd_report u_report (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .test_enable (scan_en),
     .checks_on   (checks_on),
     .port_enable (port_enable),
     .push        (report_push),

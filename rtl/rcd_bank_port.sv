@@ -4,9 +4,12 @@
 // Both ports register their requests next to the macro, and the read data is
 // registered at DOUT. A cancel write passes one more register on its way back
 // from the centre, so it reaches port B exactly seven cycles after its read.
+// The port registers stop with a clock gate whenever neither port has a
+// request in flight.
 module rcd_bank_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        checks_on,
   input  logic        a_write,
   input  logic [8:0]  a_addr,
@@ -35,9 +38,22 @@ module rcd_bank_port (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] macro_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        port_busy;
+  logic        port_clk;
+
+  // Port clock
+  // The macro keeps its own clock, since it draws no power without an access.
+  assign port_busy = a_write | port_a_write | b_read | b_write | back_write | port_b_read | port_b_write | macro_read;
+
+  rcd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (port_busy),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
 
   // Port A input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_a_write <= 1'b0;
       port_a_addr <= '0;
@@ -50,7 +66,7 @@ module rcd_bank_port (
   end
 
   // Cancel write-back register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       back_write <= 1'b0;
       back_addr <= '0;
@@ -63,7 +79,7 @@ module rcd_bank_port (
   end
 
   // Port B input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_b_read <= 1'b0;
       port_b_write <= 1'b0;
@@ -90,7 +106,7 @@ module rcd_bank_port (
   );
 
   // Output register at DOUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_read <= 1'b0;
       b_rdata <= '0;

@@ -13,4 +13,12 @@ module rcd_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // Gate check
+  // Most gated registers would load the same value again on an extra edge, so
+  // a gate stuck open changes no output and only this check sees it.
+  always_ff @(posedge gated_clk) begin
+    assert (enable || test_enable)
+      else $error("rcd_clock_gate: clock edge while the gate enable is low");
+  end
+
 endmodule

@@ -7,10 +7,13 @@
 // register, together with the start of the following tile, so the tone match
 // is a single compare. A kept position then passes two turn-back stages
 // (partial products, then sum, round and clamp) and is pushed as two words,
-// antenna 0 then antenna 1, into the write queue of its bank.
+// antenna 0 then antenna 1, into the write queue of its bank. Between beats
+// the skid entries, the configuration and the framing pipeline each sit
+// behind a clock gate, so only the queue pointers and tone_ready are clocked.
 module rcd_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         checks_on,
   input  logic         port_enable,
   output logic         tone_ready,
@@ -114,6 +117,12 @@ module rcd_ingest (
   logic [23:0]           turned [2];
   logic [47:0]           queue_word;
 
+  // Clock gates
+  logic                  config_write;
+  logic                  config_clk;
+  logic                  framing_busy;
+  logic                  framing_clk;
+
   // Bank queues
   logic [3:0]            queue_first;
   logic [3:0]            queue_second;
@@ -127,15 +136,12 @@ module rcd_ingest (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat[0] <= '0;
-      beat[1] <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       beats <= '0;
       tone_ready <= 1'b0;
     end else begin
       if (take) begin
-        beat[write_pointer] <= {tone_last, tone_data[63:62], tone_data[59:0]};
         write_pointer <= ~write_pointer;
       end
       if (pop) begin
@@ -143,6 +149,29 @@ module rcd_ingest (
       end
       beats <= beats_next;
       tone_ready <= port_enable & (beats_next != 2'd2);
+    end
+  end
+
+  // Skid entries, each clocked only by the beat that it takes
+  for (genvar e = 0; e < 2; e++) begin : gen_beat
+    logic beat_load;
+    logic beat_clk;
+
+    assign beat_load = take & (write_pointer == 1'(e));
+
+    rcd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (beat_load),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat[e] <= '0;
+      end else begin
+        beat[e] <= {tone_last, tone_data[63:62], tone_data[59:0]};
+      end
     end
   end
 
@@ -247,7 +276,19 @@ module rcd_ingest (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Framing clock
+  // With no head beat in DROP and every stage behind it empty, no framing
+  // register changes, so the whole pipeline stops.
+  assign framing_busy = head_valid | (state != DROP) | turn_push | product_push | (|bank_write);
+
+  rcd_clock_gate u_clock_gate_framing (
+    .clk         (clk),
+    .enable      (framing_busy),
+    .test_enable (test_enable),
+    .gated_clk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DROP;
       symbol <= 1'b0;
@@ -277,7 +318,7 @@ module rcd_ingest (
   assign close_missing = missing;
 
   // Expected position and its subcarrier
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       expected <= '0;
@@ -306,7 +347,16 @@ module rcd_ingest (
   end
 
   // Configuration packet
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign config_write = write_header | write_body;
+
+  rcd_clock_gate u_clock_gate_config (
+    .clk         (clk),
+    .enable      (config_write),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_valid <= 1'b0;
       packet_beat <= '0;
@@ -347,7 +397,7 @@ module rcd_ingest (
   // Turn-back coefficients of the tile position
   assign push_addr = base + {1'b0, position[7:2], symbol, 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_push <= 1'b0;
       turn_bank <= '0;
@@ -382,7 +432,7 @@ module rcd_ingest (
   // Partial products
   // Each coefficient is split into a signed high byte and an unsigned low
   // byte, so this stage holds 12 x 8 products only and the sums wait.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_push <= 1'b0;
       product_bank <= '0;
@@ -432,7 +482,7 @@ module rcd_ingest (
   assign queue_word = product_on ? {turned[1], turned[0]} : product_data;
 
   // Bank write queues
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_first <= '0;
       queue_second <= '0;

@@ -2,6 +2,7 @@
 module rcd_metric_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        checks_on,
   input  logic        sum_clear,
   input  logic        drain_write,
@@ -22,9 +23,22 @@ module rcd_metric_store (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] macro_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        store_busy;
+  logic        store_clk;
+
+  // Store clock
+  // The macro keeps its own clock, since it draws no power without an access.
+  assign store_busy = sum_clear | drain_write | rd_en | macro_enable | macro_read;
+
+  rcd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (store_busy),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
 
   // Input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
@@ -48,7 +62,7 @@ module rcd_metric_store (
   );
 
   // Output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_read <= 1'b0;
       rd_data <= '0;
@@ -61,7 +75,7 @@ module rcd_metric_store (
   end
 
   // Energy sum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_sum <= '0;
     end else if (sum_clear) begin

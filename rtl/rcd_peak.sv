@@ -9,6 +9,7 @@ module rcd_peak #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic [31:0] energy_sum,
   input  logic [7:0]  factor,
@@ -28,8 +29,24 @@ module rcd_peak #(
 
   import rcd_pkg::*;
 
+  logic [RD_LATENCY-1:0] data_valid;
+  logic                  search_busy;
+  logic                  search_clk;
+
+  // Search clock
+  // Outside a search every register holds, so the unit runs only from start
+  // until done has fallen again.
+  assign search_busy = start | rd_en | (|data_valid) | done;
+
+  rcd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (search_busy),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
   // Read addresses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       rd_addr <= '0;
@@ -43,9 +60,7 @@ module rcd_peak #(
   end
 
   // Read data valid, delayed with the store
-  logic [RD_LATENCY-1:0] data_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_valid <= '0;
     end else if (start) begin
@@ -59,7 +74,7 @@ module rcd_peak #(
   logic [2:0]  skip_count;
   logic [7:0]  skip_code [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       skip_count <= '0;
       skip_code <= '{default: '0};
@@ -90,7 +105,7 @@ module rcd_peak #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
       index_state <= '0;
@@ -118,7 +133,7 @@ module rcd_peak #(
   assign energy = bar[23:0];
 
   // Done after the last compare
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin

@@ -4,10 +4,12 @@
 // last position has left the tone matching. A closed slot waits six more
 // cycles, long enough for the last position to pass the turn-back stages and
 // the write queue into the macro, before the detector may take it.
-// The detector frees its slot after the end-of-region report.
+// The detector frees its slot after the end-of-region report. Each slot's
+// captured configuration is clocked only when its region opens.
 module rcd_slots (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        checks_on,
   output logic        slot_free,
   output logic [8:0]  fill_base,
@@ -76,23 +78,39 @@ module rcd_slots (
   end
 
   // Captured configuration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : gen_slot
+    logic slot_open;
+    logic slot_clk;
+
+    assign slot_open = open & (fill_slot == 2'(i));
+
+    rcd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_open),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
         seed[i] <= '0;
         factor[i] <= '0;
         limit[i] <= '0;
         number[i] <= '0;
+      end else begin
+        seed[i] <= open_seed;
+        factor[i] <= open_factor;
+        limit[i] <= open_limit;
+        number[i] <= opened;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       missing <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        if (open && fill_slot == 2'(i)) begin
-          seed[i] <= open_seed;
-          factor[i] <= open_factor;
-          limit[i] <= open_limit;
-          number[i] <= opened;
-        end
         if (close && filling_slot == 2'(i)) begin
           missing[i] <= close_missing;
         end

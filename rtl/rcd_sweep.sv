@@ -6,12 +6,15 @@
 // registers one lane a cycle, and the energies of the previous pass are
 // written from the holding registers to the metric store. The cancel pass
 // reads a word every other cycle and sends the residuals back to the address
-// that the write counter gives.
+// that the write counter gives. The seed chain shifts each new seed in at the
+// last lane, and the holding registers shift towards the store, each group
+// behind a clock gate that opens only for its own steps.
 module rcd_sweep #(
   parameter int LANES = 12
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  sweep_start,
   input  logic                  sweep_prime,
   input  logic [14:0]           region_seed,
@@ -28,6 +31,7 @@ module rcd_sweep #(
   output logic                  lane_seed_load,
   output logic [15*LANES-1:0]   lane_seed,
   output logic                  tile_valid,
+  output logic                  tile_next,
   output logic [1:0]            tile_word,
   input  logic [24*LANES-1:0]   lane_energy,
   output logic                  cancel_rd_valid,
@@ -198,6 +202,7 @@ module rcd_sweep #(
   assign cancel_rd_valid = tag_valid[2] & tag_cancel[2];
   assign cancel_rd_word = tag_word[2];
   assign tile_valid = tag_valid[3] & ~tag_cancel[3];
+  assign tile_next = tag_valid[2] & ~tag_cancel[2];
   assign tile_word = tag_word[3];
 
   // Residual write-back
@@ -214,6 +219,11 @@ module rcd_sweep #(
   end
 
   // Lane seeds for the next pass
+  // The chain starts from the last lane's seed of the pass before, which is
+  // still in place at the first step, and shifts every new seed in at the last
+  // lane, so after LANES steps lane l holds the l-th seed of the chain.
+  logic seed_clk;
+
   assign chain_start = (state == PASS && cycle == 9'd0) || (state == IDLE && sweep_start && sweep_prime);
   assign chain_last = chain_run && chain_step == STEP_WIDTH'(LANES - 1);
   assign chain_source = (chain_step == '0) ? seed[LANES - 1] : chain;
@@ -224,10 +234,6 @@ module rcd_sweep #(
       chain_run <= 1'b0;
       chain_restart <= 1'b0;
       chain_step <= '0;
-      chain <= '0;
-      for (int l = 0; l < LANES; l++) begin
-        seed[l] <= '0;
-      end
     end else begin
       if (chain_start) begin
         chain_run <= 1'b1;
@@ -236,12 +242,28 @@ module rcd_sweep #(
       end else if (chain_run) begin
         chain_run <= !chain_last;
         chain_step <= chain_step + 1'b1;
-        chain <= chain_value;
-        for (int l = 0; l < LANES; l++) begin
-          if (chain_step == STEP_WIDTH'(l)) begin
-            seed[l] <= chain_value;
-          end
-        end
+      end
+    end
+  end
+
+  rcd_clock_gate u_clock_gate_seed (
+    .clk         (clk),
+    .enable      (chain_run),
+    .test_enable (test_enable),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        seed[l] <= '0;
+      end
+    end else begin
+      chain <= chain_value;
+      seed[LANES - 1] <= chain_value;
+      for (int l = 0; l < LANES - 1; l++) begin
+        seed[l] <= seed[l + 1];
       end
     end
   end
@@ -251,9 +273,20 @@ module rcd_sweep #(
   end
 
   // Energies of the finished pass to the metric store
-  assign capture = (state == PASS && cycle == 9'd0 && code_base != 9'd0) || (state == FINAL && cycle == 9'd0);
+  logic hold_step;
+  logic hold_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign capture = (state == PASS && cycle == 9'd0 && code_base != 9'd0) || (state == FINAL && cycle == 9'd0);
+  assign hold_step = capture | (drain_left != 5'd0);
+
+  rcd_clock_gate u_clock_gate_hold (
+    .clk         (clk),
+    .enable      (hold_step),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_left <= '0;
       drain_code <= '0;
@@ -266,7 +299,7 @@ module rcd_sweep #(
       for (int l = 0; l < LANES; l++) begin
         hold[l] <= lane_energy[24 * l +: 24];
       end
-    end else if (drain_left != 5'd0) begin
+    end else begin
       drain_left <= drain_left - 5'd1;
       drain_code <= drain_code + 9'd1;
       for (int l = 0; l < LANES - 1; l++) begin
