@@ -849,6 +849,19 @@ def build_zero_slope(name):
     write_case(name, entries, notes)
 
 
+def build_idle(name):
+    rng = random.Random(1013)
+    config = make_config(rng, factor=0x14, limit=4)
+    entries = packet_entries(config)
+    entries += region_entries(region_symbols(rng, config, []))
+    gap = 60000
+    entries += [gap_entry(gap)]
+    notes = ["factor 0x14, limit 4, cp step %d in signal and configuration" % CP_STEP,
+             user_note(0, []),
+             "then %d cycles with tone_valid low" % gap]
+    write_case(name, entries, notes)
+
+
 CASES = [
     ("workload", build_workload),
     ("one_user", build_one_user),
@@ -862,6 +875,7 @@ CASES = [
     ("reset_min", build_reset_min),
     ("framing", build_framing),
     ("zero_slope", build_zero_slope),
+    ("idle", build_idle),
 ]
 
 
@@ -882,7 +896,8 @@ def build_seed_zero(name):
 
 
 # Cases for bench runs outside sign-off. They never go into tests/cases,
-# which holds only the cases that the sign-off bench runs.
+# which holds the cases that the sign-off bench runs and the idle case of the
+# idle power measurement.
 EXTRA_CASES = [
     ("seed_zero", build_seed_zero),
 ]

@@ -15,9 +15,10 @@ module rcd_clock_gate (
 
   // Gate check
   // Most gated registers would load the same value again on an extra edge, so
-  // a gate stuck open changes no output and only this check sees it.
+  // a gate stuck open changes no output and only this check sees it. An
+  // unknown enable at power-up, before the first reset, is no fault.
   always_ff @(posedge gated_clk) begin
-    assert (enable || test_enable)
+    assert ($isunknown({enable, test_enable}) || enable || test_enable)
       else $error("rcd_clock_gate: clock edge while the gate enable is low");
   end
 

@@ -2,10 +2,10 @@
 //
 // The head of the queue is the rpt_data register itself, so the port is
 // registered without an extra stage. The other three entries form a circular
-// buffer with read and write pointers, so rpt_ready only picks the head's
-// source and never moves the entries. Every entry register sits behind its
-// own clock gate, which is its load enable, and stays unclocked while the
-// queue waits.
+// buffer with read and write pointers, so the entries never move and rpt_ready
+// only decides, through a few gates, which register loads next. Every entry
+// register sits behind its own clock gate, which is its load enable, and stays
+// unclocked while the queue waits.
 module rcd_report (
   input  logic        clk,
   input  logic        rst_n,
