@@ -53,6 +53,7 @@ module control_miter (
   rcd_ingest ingest (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .checks_on     (1'b0),
     .port_enable   (port_enable),
     .tone_ready    (),
@@ -75,6 +76,7 @@ module control_miter (
   rcd_slots slots (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .checks_on      (1'b0),
     .slot_free      (slot_free),
     .fill_base      (fill_base),

@@ -60,6 +60,7 @@ module ingest_miter (
   rcd_ingest original (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .checks_on     (1'b0),
     .port_enable   (port_enable),
     .tone_ready    (original_tone_ready),
@@ -82,6 +83,7 @@ module ingest_miter (
   rcd_ingest_mutant mutant (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .checks_on     (1'b0),
     .port_enable   (port_enable),
     .tone_ready    (mutant_tone_ready),

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Write the mutated copy of one RTL unit: mutate.py MUTANT OUTPUT_FILE"""
+"""Write the mutated copy of one RTL unit: mutate.py MUTANT OUTPUT_FILE
+
+mutate.py --units OUTPUT_DIR writes the units that the proofs read, with
+every clock gate turned into a load enable.
+"""
 
 import re
 import sys
@@ -11,14 +15,24 @@ RTL = Path(__file__).resolve().parent.parent.parent / "rtl"
 # self-test, which do change an output. A lost reset names a register, an edit
 # is a list of exact replacements.
 MUTANTS = {
-    "20": ("rcd_ingest", "lost_reset", "expected"),
-    "30": ("rcd_peak", "lost_reset", "skip_count"),
-    "97": ("rcd_cordic", "lost_reset", "turn_step"),
-    "27": ("rcd_slots", "edit", [
+    "2": ("rcd_sweep", "edit", [
+        ("(state == PASS && cycle == 9'd0 && code_base != 9'd0)",
+         "(state == PASS && cycle == 9'd0 && 1'b1)"),
+    ]),
+    "8": ("rcd_peak", "edit", [
+        ("done <= data_valid[RD_LATENCY-1] && index == 8'd255;",
+         "done <= 1'b1 && index == 8'd255;"),
+    ]),
+    "25": ("rcd_slots", "edit", [
         ("        if (close && filling_slot == 2'(i)) begin\n",
          "        if ((i == 1 ? !close : close) && filling_slot == 2'(i)) begin\n"),
     ]),
-    "101": ("rcd_control", "edit", [
+    "94": ("rcd_metric_store", "edit", [
+        ("rd_en | macro_enable | macro_read;", "rd_en | macro_enable | 1'b1;"),
+        ("      if (macro_read) begin\n", "      if (1'b1) begin\n"),
+    ]),
+    "96": ("rcd_cordic", "lost_reset", "turn_step"),
+    "99": ("rcd_control", "edit", [
         ("            users_limit <= (region_limit > 3'd4) ? 3'd4 : region_limit;\n",
          ""),
         ("      cordic_start <= 1'b0;\n      case (state)\n",
@@ -28,24 +42,29 @@ MUTANTS = {
          "      end\n"
          "      case (state)\n"),
     ]),
-    "2": ("rcd_sweep", "edit", [
-        ("(state == PASS && cycle == 9'd0 && code_base != 9'd0)",
-         "(state == PASS && cycle == 9'd0 && 1'b1)"),
+    "20": ("rcd_ingest", "lost_reset", "expected"),
+    "30": ("rcd_peak", "lost_reset", "skip_count"),
+    "2-bad": ("rcd_sweep", "lost_reset", "drain_left"),
+    "8-bad": ("rcd_peak", "lost_reset", "done"),
+    "25-bad": ("rcd_slots", "lost_reset", "written"),
+    "94-bad": ("rcd_metric_store", "edit", [
+        ("      if (macro_read) begin\n", "      if (1'b0) begin\n"),
     ]),
-    "15": ("rcd_clock_gate", "edit", [
-        ("    .GATE (enable),\n", "    .GATE (1'b1),\n"),
-    ]),
+    "96-bad": ("rcd_cordic", "lost_reset", "busy"),
+    "99-bad": ("rcd_control", "lost_reset", "reported_count"),
     "20-bad": ("rcd_ingest", "lost_reset", "missing"),
     "20-bad-data": ("rcd_ingest", "lost_reset", "queue_data1"),
     "30-bad": ("rcd_peak", "lost_reset", "mean"),
-    "97-bad": ("rcd_cordic", "lost_reset", "busy"),
-    "27-bad": ("rcd_slots", "lost_reset", "written"),
-    "101-bad": ("rcd_control", "lost_reset", "reported_count"),
-    "2-bad": ("rcd_sweep", "lost_reset", "drain_left"),
-    "15-bad": ("rcd_clock_gate", "edit", [
-        ("    .GATE (enable),\n", "    .GATE (1'b0),\n"),
-    ]),
 }
+
+
+GATE = re.compile(
+    r"^\s*rcd_clock_gate (\w+) \(\n"
+    r"\s*\.clk\s*\(clk\),\n"
+    r"\s*\.enable\s*\(([\w\[\]]+)\),\n"
+    r"\s*\.test_enable\s*\((\w+)\),\n"
+    r"\s*\.gated_clk\s*\(([\w\[\]]+)\)\n"
+    r"\s*\);\n", re.MULTILINE)
 
 
 def fail(message):
@@ -94,19 +113,68 @@ def lose_reset(text, register):
     return "".join(result + lines[last + 1:])
 
 
+def ungate(text):
+    """Turn every clock gate of a unit into a load enable on clk.
+
+    The kit cell latches its enable while clk is low, so a register behind it
+    loads at a clk edge exactly when enable or test_enable was high before the
+    edge. The proofs run on one clock, and there a register on a gated clock
+    would load at every step.
+    """
+    # Gates of a whole unit's clock, as at the top, stay in place.
+    gates = {}
+    for match in GATE.finditer(text):
+        clock = match.group(4)
+        if f"always_ff @(posedge {clock} " in text:
+            gates[clock] = f"{match.group(2)} || {match.group(3)}"
+            text = text.replace(match.group(0), "")
+
+    lines = text.splitlines(keepends=True)
+    result = []
+    blocks = 0
+    pending = None
+    for line in lines:
+        head = re.match(r"(\s*)always_ff @\(posedge ([\w\[\]]+) or negedge rst_n\) begin\n", line)
+        if head and head.group(2) in gates:
+            indent = head.group(1) + "  "
+            pending = (indent, gates[head.group(2)])
+            line = line.replace(f"posedge {head.group(2)} ", "posedge clk ")
+            blocks += 1
+        elif pending and line.startswith(pending[0] + "end else "):
+            indent, enable = pending
+            result.append(f"{indent}end else if (!({enable})) begin\n")
+            pending = None
+        result.append(line)
+    if pending or blocks < len(gates):
+        fail("a gated register block has no reset branch")
+    text = "".join(result)
+    for clock in gates:
+        if re.search(rf"posedge {re.escape(clock)}\b", text):
+            fail(f"{clock} still clocks a register")
+    return text
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--units":
+        output = Path(sys.argv[2])
+        output.mkdir(parents=True, exist_ok=True)
+        for source in sorted(RTL.glob("*.sv")):
+            (output / source.name).write_text(ungate(source.read_text()))
+        return
     if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
-        fail(f"usage: mutate.py {{{','.join(MUTANTS)}}} OUTPUT_FILE")
+        fail(f"usage: mutate.py {{{','.join(MUTANTS)}}} OUTPUT_FILE, or --units OUTPUT_DIR")
     module, kind, change = MUTANTS[sys.argv[1]]
     text = (RTL / f"{module}.sv").read_text()
 
-    if kind == "lost_reset":
-        text = lose_reset(text, change)
-    else:
+    # Edits match the RTL as written, a lost reset needs the ungated blocks.
+    if kind == "edit":
         for old, new in change:
             if text.count(old) != 1:
                 fail(f"{old.strip()!r} occurs {text.count(old)} times in {module}.sv")
             text = text.replace(old, new)
+    text = ungate(text)
+    if kind == "lost_reset":
+        text = lose_reset(text, change)
 
     declaration = re.compile(rf"^module {module}\b", re.MULTILINE)
     if len(declaration.findall(text)) != 1:

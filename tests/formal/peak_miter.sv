@@ -47,6 +47,7 @@ module peak_miter (
   ) original (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .start          (start),
     .energy_sum     (energy_sum),
     .factor         (factor),
@@ -69,6 +70,7 @@ module peak_miter (
   ) mutant (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .start          (start),
     .energy_sum     (energy_sum),
     .factor         (factor),
@@ -110,6 +112,24 @@ module peak_miter (
     end
     if (original.rd_en || original.data_valid != '0) begin
       assert (mutant.skip_count == original.skip_count);
+    end
+  end
+
+  // Read pipeline of a search
+  // The 256 reads go out back to back, so index 255 comes only with the
+  // last compare, and done needs no data_valid.
+  always_comb begin
+    if (original.rd_en) begin
+      assert (original.data_valid == {original.rd_addr >= 8'd3, original.rd_addr >= 8'd2, original.rd_addr >= 8'd1});
+      assert (original.index == (original.rd_addr >= 8'd3 ? original.rd_addr - 8'd3 : 8'd0));
+    end else begin
+      assert (original.data_valid inside {3'b000, 3'b111, 3'b110, 3'b100});
+      case (original.data_valid)
+        3'b111: assert (original.index == 8'd253);
+        3'b110: assert (original.index == 8'd254);
+        3'b100: assert (original.index == 8'd255);
+        default: assert (original.index == 8'd0);
+      endcase
     end
   end
 

@@ -32,29 +32,39 @@ done
 # Proofs: mutant, task of its .sby file (- for none), expected outcome.
 # Every bad input must fail its proof with a counterexample from reset.
 cases=(
+    "2 - pass"
+    "8 - pass"
+    "25 - pass"
+    "94 prove pass"
+    "96 - pass"
+    "99 - pass"
     "20 control pass"
     "20 datapath pass"
     "30 - pass"
-    "97 - pass"
-    "27 - pass"
-    "101 - pass"
-    "2 - pass"
     "cordic_zero prove pass"
 )
-# Mutant 15's proof is undecided (README), so it is not run here; its task stays in mutant_15.sby.
 if [ "$selftest" -eq 1 ]; then
     cases=(
+        "2-bad - fail"
+        "8-bad - fail"
+        "25-bad - fail"
+        "94-bad selftest fail"
+        "96-bad - fail"
+        "99-bad - fail"
         "20-bad control fail"
         "20-bad-data datapath fail"
         "30-bad - fail"
-        "97-bad - fail"
-        "27-bad - fail"
-        "101-bad - fail"
-        "2-bad - fail"
-        "15-bad selftest fail"
         "cordic_zero low_bits fail"
         "cordic_zero release fail"
     )
+fi
+
+# Units with their clock gates as load enables, shared by every run
+units=$output/units
+rm -rf "$units"
+if ! python3 mutate.py --units "$units" > "$output/units.log" 2>&1; then
+    echo "formal: FAIL, the units could not be written, see $output/units.log"
+    exit 1
 fi
 
 # Zero test copies
@@ -95,7 +105,7 @@ prove() {
     local started=$SECONDS
     local arguments=(-f -d "$work/sby" "$script")
     [ "$task" = - ] || arguments+=("$task")
-    FORMAL_MUTANT=$work/mutant.sv FORMAL_WORK=$work timeout "$limit" sby "${arguments[@]}" > "$work/sby.log" 2>&1
+    FORMAL_MUTANT=$work/mutant.sv FORMAL_WORK=$work FORMAL_UNITS=$units timeout "$limit" sby "${arguments[@]}" > "$work/sby.log" 2>&1
     local code=$?
     seconds=$((SECONDS - started))
 

@@ -51,6 +51,7 @@ module slots_miter (
   rcd_ingest ingest (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .checks_on     (1'b0),
     .port_enable   (port_enable),
     .tone_ready    (),
@@ -92,6 +93,7 @@ module slots_miter (
   rcd_slots slots (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .checks_on      (1'b0),
     .slot_free      (slot_free),
     .fill_base      (fill_base),
@@ -114,6 +116,7 @@ module slots_miter (
   rcd_slots_mutant slots_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .checks_on      (1'b0),
     .slot_free      (mutant_slot_free),
     .fill_base      (mutant_fill_base),
@@ -188,6 +191,7 @@ module slots_miter (
   rcd_report report (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .checks_on   (1'b0),
     .port_enable (port_enable),
     .push        (report_push),
@@ -207,6 +211,7 @@ module slots_miter (
   rcd_report report_mutant (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .checks_on   (1'b0),
     .port_enable (port_enable),
     .push        (report_push),
@@ -261,10 +266,19 @@ module slots_miter (
     for (int k = 0; k < 6; k++) begin
       assert (slots_mutant.close_slot[k] == slots.close_slot[k]);
     end
-    assert (report_mutant.used == report.used);
-    for (int i = 0; i < 4; i++) begin
+    assert (report_mutant.write_pointer == report.write_pointer);
+    assert (report_mutant.read_pointer == report.read_pointer);
+    assert (report_mutant.buffered == report.buffered);
+    assert (report_mutant.head_full == report.head_full);
+    for (int i = 0; i < 3; i++) begin
       assert (report_mutant.entry[i] == report.entry[i]);
     end
+
+    // Queue pointers stay on the three entries
+    assert (report.read_pointer != 2'd3);
+    assert (report.write_pointer != 2'd3);
+    assert (report.write_pointer == 2'((int'(report.read_pointer) + int'(report.buffered)) % 3));
+    assert (report.head_full || report.buffered == 2'd0);
   end
 
   // missing[1] of the mutant copies the ingest flag while slot 1 fills and

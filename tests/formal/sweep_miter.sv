@@ -74,6 +74,7 @@ module sweep_miter #(
   ) sweep (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .sweep_start     (sweep_start),
     .sweep_prime     (sweep_prime),
     .region_seed     (region_seed),
@@ -106,6 +107,7 @@ module sweep_miter #(
   ) mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .sweep_start     (sweep_start),
     .sweep_prime     (sweep_prime),
     .region_seed     (region_seed),
@@ -142,6 +144,7 @@ module sweep_miter #(
   rcd_metric_store store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .checks_on    (1'b0),
     .sum_clear    (sum_clear),
     .drain_write  (drain_write),
@@ -156,6 +159,7 @@ module sweep_miter #(
   rcd_metric_store mutant_store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .checks_on    (1'b0),
     .sum_clear    (mutant_sum_clear),
     .drain_write  (mutant_drain_write),
@@ -197,6 +201,7 @@ module sweep_miter #(
     if (store.macro_enable && store.macro_write) begin
       assert (mutant_store.macro_wdata == store.macro_wdata);
     end
+    assert (mutant_store.macro_read == store.macro_read);
   end
 
   // Invariants

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Mutants 95 and 15 on the RTL, and the seed-0 region on a netlist: run.sh OUT_DIR [NETLIST]
+# Mutant 93, the held-open clock gates on the RTL, and the seed-0 region on a netlist: run.sh OUT_DIR [NETLIST]
 set -uo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
@@ -69,7 +69,7 @@ ordinary=one_user
 cp "tests/cases/$ordinary.stim" "tests/cases/$ordinary.expect" "$root/tests/cases/" \
     || stop "tests/cases has no $ordinary case"
 
-# Mutant 95: the skip of the third reported code (n = 2) is stuck at 0
+# Mutant 93: the skip of the third reported code (n = 2) is stuck at 0
 original="if (n < int'(skip_count) && index == skip_code\[n\]) begin"
 mutated="if (n != 2 \&\& n < int'(skip_count) \&\& index == skip_code[n]) begin"
 mkdir -p "$out/mutant_rtl"
@@ -151,12 +151,14 @@ if grep -q '^BENCH PASS' "$out/mutant/run.log"; then
 fi
 grep -q '^BENCH FAIL' "$out/mutant/run.log" \
     || stop "the mutant run ended without a result line (exit $status), see $out/mutant/run.log"
-echo "mutant 95:"
+echo "mutant 93:"
 grep '^BENCH FAIL' "$out/mutant/run.log" | head -6
-echo "mutant 95: killed ($(( SECONDS - started )) s)"
+echo "mutant 93: killed ($(( SECONDS - started )) s)"
 
-# Mutant 15 must stop at the cancel gate check
+# Mutant 15 must stop at the cancel gate check, the one in rcd.sv or the
+# wrapper's own, whichever the simulator runs first
 message="rcd: cancel clock edge while the gate enable is low"
+gate_message="rcd_clock_gate: clock edge while the gate enable is low"
 build mutant_15 rtl/rcd.sv "$out/mutant_15_rtl/rcd.sv" \
     || stop "the mutant 15 bench did not build, see $out/mutant_15/build.log"
 run_case mutant_15 $ordinary
@@ -165,13 +167,157 @@ if grep -q '^BENCH PASS' "$out/mutant_15/run.log"; then
     stop "mutant 15 was not caught, it passed $ordinary, see $out/mutant_15/run.log"
 fi
 first=$(grep -m 1 '^BENCH FAIL\|%Error\|%Fatal\|Assertion' "$out/mutant_15/run.log")
-if [ $status -eq 0 ] || [[ "$first" != *"$message"* ]]; then
+if [ $status -eq 0 ] || { [[ "$first" != *"$message"* ]] && [[ "$first" != *"$gate_message"* ]]; }; then
     grep '^BENCH \|%Error\|%Fatal' "$out/mutant_15/run.log" | head -6
     stop "mutant 15 was not caught by the cancel gate check (exit $status), see $out/mutant_15/run.log"
 fi
 echo "mutant 15:"
-grep "$message" "$out/mutant_15/run.log" | head -3
+grep "$message\|$gate_message" "$out/mutant_15/run.log" | head -3
 echo "mutant 15: killed ($(( SECONDS - started )) s)"
+
+# Held-open gates
+# One build serves every gate. Its wrapper ORs the enable of the instance
+# named by +held_open with 1, which is the stuck-at on that cell's GATE pin,
+# and +gate_check_off turns the wrapper's check off. Each gate runs twice:
+# with the check it must fail, and without it the bench alone shows whether
+# the gate is functional (BENCH FAIL) or transparent (BENCH PASS).
+gates=(
+    "u_ingest.gen_beat[0].u_clock_gate one_user"
+    "u_ingest.gen_beat[1].u_clock_gate one_user"
+    "u_ingest.u_clock_gate_config one_user"
+    "u_ingest.u_clock_gate_framing one_user"
+    "u_slots.gen_slot[0].u_clock_gate one_user"
+    "u_slots.gen_slot[1].u_clock_gate one_user"
+    "u_slots.gen_slot[2].u_clock_gate one_user"
+    "u_bank_0.u_clock_gate one_user"
+    "u_bank_1.u_clock_gate one_user"
+    "u_bank_2.u_clock_gate one_user"
+    "u_bank_3.u_clock_gate one_user"
+    "u_sweep.u_clock_gate_seed one_user"
+    "u_sweep.u_clock_gate_hold one_user"
+    "u_clock_gate_broadcast one_user"
+    "u_peak.u_clock_gate one_user"
+    "u_metric.u_clock_gate one_user"
+    "u_report.u_clock_gate_head backpressure"
+    "u_report.gen_entry[0].u_clock_gate backpressure"
+    "u_report.gen_entry[1].u_clock_gate backpressure"
+    "u_report.gen_entry[2].u_clock_gate backpressure"
+)
+for entry in "${gates[@]}"; do
+    case=${entry#* }
+    [ -f "$root/tests/cases/$case.stim" ] && continue
+    cp "tests/cases/$case.stim" "tests/cases/$case.expect" "$root/tests/cases/" \
+        || stop "tests/cases has no $case case"
+done
+
+mkdir -p "$out/held_open_rtl"
+wrapper=$out/held_open_rtl/rcd_clock_gate.sv
+python3 - rtl/rcd_clock_gate.sv "$wrapper" <<'PYTHON' || stop "the held-open wrapper could not be written"
+import sys
+
+text = open(sys.argv[1]).read()
+steps = [
+    ("    .GATE (enable),\n", "    .GATE (enable | held_open),\n"),
+    ("  sg13g2_slgcp_1 u_cell (\n",
+     "  logic held_open;\n"
+     "  logic gate_check;\n"
+     "  string path;\n"
+     "  string name;\n"
+     "\n"
+     "  initial begin\n"
+     "    name = $sformatf(\"%m\");\n"
+     "    held_open = 1'b0;\n"
+     "    gate_check = !$test$plusargs(\"gate_check_off\");\n"
+     "    if ($value$plusargs(\"held_open=%s\", path) && name.len() > path.len()\n"
+     "        && name.substr(name.len() - path.len() - 1, name.len() - 1) == {\".\", path}) begin\n"
+     "      held_open = 1'b1;\n"
+     "      $display(\"held open: %m\");\n"
+     "    end\n"
+     "  end\n"
+     "\n"
+     "  sg13g2_slgcp_1 u_cell (\n"),
+    ("    assert (", "    if (gate_check) assert ("),
+]
+for old, new in steps:
+    if text.count(old) != 1:
+        sys.exit(f"{old.strip()!r} occurs {text.count(old)} times in rcd_clock_gate.sv")
+    text = text.replace(old, new)
+open(sys.argv[2], "w").write(text)
+PYTHON
+build held_open rtl/rcd_clock_gate.sv "$wrapper" \
+    || stop "the held-open bench did not build, see $out/held_open/build.log"
+
+# No gate held open: both cases pass, with and without the check
+for case in one_user backpressure; do
+    run_case held_open $case none.$case.log
+    status=$?
+    if [ $status -ne 0 ] || [ "$(grep '^BENCH ' "$out/held_open/none.$case.log" | tail -1)" != "BENCH PASS" ] \
+            || grep -q '^BENCH FAIL\|%Error\|held open:' "$out/held_open/none.$case.log"; then
+        stop "the held-open build with no gate held open did not pass $case, see $out/held_open/none.$case.log"
+    fi
+done
+
+gate_run() {
+    local gate=$1 case=$2 log=$3
+    shift 3
+    (cd "$root" && timeout 120 "$out/held_open/obj/bench" +verilator+seed+1 +test="$case" +period_ns="$period" \
+        +held_open="$gate" "$@") > "$out/held_open/$log" 2>&1
+}
+
+# Runs of one gate go out together, up to the thread count at a time
+for entry in "${gates[@]}"; do
+    read -r gate case <<< "$entry"
+    gate_run "$gate" "$case" "$gate.check.log" &
+    gate_run "$gate" "$case" "$gate.bench.log" +gate_check_off &
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+        wait -n
+    done
+done
+wait
+
+# The run must name the gate that it held open
+held() {
+    awk -v gate=".$1" '/^held open: / && substr($0, length($0) - length(gate) + 1) == gate {found = 1}
+        END {exit !found}' "$2"
+}
+
+held_failures=0
+printf '%-36s %-13s %-24s %s\n' "gate" "case" "with the gate check" "bench alone"
+for entry in "${gates[@]}"; do
+    read -r gate case <<< "$entry"
+    check_log=$out/held_open/$gate.check.log
+    bench_log=$out/held_open/$gate.bench.log
+    if ! held "$gate" "$check_log" || ! held "$gate" "$bench_log"; then
+        printf '%-36s %-13s %s\n' "$gate" "$case" "FAIL, the instance was not found"
+        held_failures=$((held_failures + 1))
+        continue
+    fi
+    first=$(grep -m 1 '^BENCH FAIL\|%Error\|%Fatal' "$check_log")
+    if grep -q '^BENCH PASS' "$check_log" || [ -z "$first" ]; then
+        caught="FAIL, not caught"
+        held_failures=$((held_failures + 1))
+    elif [[ "$first" == *"$gate_message"* ]]; then
+        caught="gate check at $(grep -m 1 -o '^\[[0-9]*\]' <<< "$first" | tr -d '[]') ps"
+    elif [[ "$first" == BENCH\ FAIL* ]]; then
+        caught="bench, $(cut -c1-30 <<< "$first")"
+    else
+        caught="FAIL, $(cut -c1-40 <<< "$first")"
+        held_failures=$((held_failures + 1))
+    fi
+    if grep -q '^BENCH FAIL' "$bench_log"; then
+        alone="functional, BENCH FAIL"
+    elif grep -q 'Assertion failed' "$bench_log"; then
+        alone="functional, $(grep -m 1 -o 'rcd_[a-z_]*: .*' "$bench_log")"
+    elif [ "$(grep '^BENCH ' "$bench_log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error\|%Fatal' "$bench_log"; then
+        alone="transparent, BENCH PASS"
+    else
+        alone="no result line, see $bench_log"
+        held_failures=$((held_failures + 1))
+    fi
+    printf '%-36s %-13s %-24s %s\n' "$gate" "$case" "$caught" "$alone"
+done
+[ "$held_failures" -eq 0 ] || stop "$held_failures held-open gates were not caught or gave no result"
+echo "held-open gates: ${#gates[@]} caught ($(( SECONDS - started )) s)"
 
 if [ -z "$netlist" ]; then
     echo "netlist: none given (second argument or NETLIST=path), so the seed-0 case ran on the RTL only"
