@@ -51,26 +51,14 @@ $(1)/stamps/$(2): FORCE
 endef
 $(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON) \
 	$(if $(filter eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py))))
-$(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv rtl_1.0/*)) flow/config.mk $(wildcard flow/*.ys)))
+$(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))
 
-# The base layout is release 1.0's: its RTL is rtl/ with 1.0's copies of the files that 1.1 changed (rtl_1.0/).
-# Synthesis runs inside the staged folder, so that the netlist's source attributes read rtl/ as in 1.0's run.
-BASE_SOURCES = $(BUILD)/base_sources
-BASE_ORFS = cd $(BASE_SOURCES) && $(subst RTL_DIR=$(abspath $(RTL_DIR)),RTL_DIR=$(abspath $(BASE_SOURCES))/rtl,$(ORFS))
-
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
-	rm -rf $(BASE_SOURCES)
-	mkdir -p $(BASE_SOURCES)/rtl
-	cp $(RTL_DIR)/*.sv $(BASE_SOURCES)/rtl/
-	cp rtl_1.0/*.sv $(BASE_SOURCES)/rtl/
-	ln -s $(CURDIR)/constraints $(BASE_SOURCES)/constraints
-	cd $(BASE_SOURCES) && sha256sum --check --quiet --strict $(CURDIR)/rtl_1.0/release_1.0.sha256 \
-		&& [ "$$(ls rtl/*.sv | LC_ALL=C sort)" = "$$(awk '{print $$2}' $(CURDIR)/rtl_1.0/release_1.0.sha256 | LC_ALL=C sort)" ]
-	$(BASE_ORFS) clean_synth
-	$(BASE_ORFS) synth 2>&1 | tee $(abspath $(BUILD))/logs/synth.log
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/rcd/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 
@@ -119,50 +107,8 @@ $(BUILD)/final.odb: $(BUILD)/12_final.odb $(BUILD)/stamps/eco
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
-# Release 1.1: review B7's patch on release 1.0's routed layout, wired on its spare gates. Sign-off, the views and
-# the own checks read this folder. Its netlist for equivalence is the new RTL, synthesized here.
-SIGNED ?= build/rcd_1.1
-OPENROAD_SIGNED = FLOW_THREADS=$(THREADS) FLOW_BUILD=$(SIGNED) FLOW_BASE_BUILD=$(BUILD) $(OPENROAD_EXE) -no_init -exit \
-	-threads $(THREADS)
-ORFS_SIGNED = $(subst WORK_HOME=$(abspath $(BUILD))/orfs,WORK_HOME=$(abspath $(SIGNED))/orfs,$(ORFS))
-
-$(eval $(call stamp_in,$(SIGNED),synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
-$(eval $(call stamp_in,$(SIGNED),eco_b7,flow/eco_b7.tcl flow/eco_b7_patch.tcl scripts/eco_patch_map.py $(FLOW_COMMON) \
-	flow/spef.tcl scripts/spef_opens.py))
-$(eval $(call stamp_in,$(SIGNED),gds,flow/gds.py))
-$(eval $(call stamp_in,$(SIGNED),views,flow/views.tcl $(FLOW_COMMON) flow/spef.tcl))
-$(eval $(call stamp_in,$(SIGNED),timing_model,flow/timing_model.tcl flow/settings.tcl))
-
-.PHONY: base signed eco-patch
-
-base: $(BUILD)/final.gds
-signed: $(SIGNED)/final.gds
-
-$(SIGNED)/1_synth.v: $(SIGNED)/stamps/synth
-	@mkdir -p $(SIGNED)/logs
-	$(ORFS_SIGNED) clean_synth
-	$(ORFS_SIGNED) synth 2>&1 | tee $(SIGNED)/logs/synth.log
-	cp $(SIGNED)/orfs/results/ihp-sg13g2/rcd/base/1_2_yosys.v $@
-	cp $(SIGNED)/orfs/reports/ihp-sg13g2/rcd/base/synth_stat.txt $(SIGNED)/1_synth_stat.txt
-
-# The committed patch must be the one that its generator maps on this base, so that a changed base stops here.
-$(SIGNED)/final.odb: $(BUILD)/final.odb $(SIGNED)/stamps/eco_b7
-	@mkdir -p $(SIGNED)/logs
-	$(OPENROAD_EXE) -no_init -exit -python scripts/eco_patch_map.py $(BUILD)/final.odb $(SIGNED)/eco_b7_patch.tcl \
-		2>&1 | tee $(SIGNED)/logs/eco_patch_map.log
-	cmp flow/eco_b7_patch.tcl $(SIGNED)/eco_b7_patch.tcl
-	$(OPENROAD_SIGNED) flow/eco_b7.tcl 2>&1 | tee $(SIGNED)/logs/eco_b7.log
-	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(SIGNED)/logs/eco_b7.log
-
-$(SIGNED)/final.gds: $(SIGNED)/final.odb $(SIGNED)/stamps/gds
-	$(PYTHON_EXE) flow/gds.py $(SIGNED)/final.def $@ 2>&1 | tee $(SIGNED)/logs/gds.log
-
-# Regenerates the patch script from the base layout, after a change of its generator
-eco-patch: $(BUILD)/final.odb
-	$(OPENROAD_EXE) -no_init -exit -python scripts/eco_patch_map.py $(BUILD)/final.odb flow/eco_b7_patch.tcl
-
-# Hand-off views, from the signed layout
-VIEWS = $(SIGNED)/views
+# Hand-off views
+VIEWS = $(BUILD)/views
 VIEW_STAGE_FILES = $(addprefix $(VIEWS)/,rcd.lef rcd.v rcd_slow.spef rcd_fast.spef rcd_func.sdc pins.txt)
 # The committed views, which sign-off's rebuilt check compares with a fresh build
 COMMITTED_VIEWS = rcd.lef rcd_slow.lib rcd_fast.lib rcd_func.sdc pins.txt
@@ -171,16 +117,15 @@ COMMITTED_VIEWS = rcd.lef rcd_slow.lib rcd_fast.lib rcd_func.sdc pins.txt
 
 views: $(VIEWS)/rcd.gds $(VIEW_STAGE_FILES) $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
 
-$(VIEWS)/rcd.gds: $(SIGNED)/final.gds
+$(VIEWS)/rcd.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW_STAGE_FILES) &: $(SIGNED)/final.odb $(SIGNED)/stamps/views
-	$(OPENROAD_SIGNED) flow/views.tcl 2>&1 | tee $(SIGNED)/logs/views.log
-	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(SIGNED)/logs/views.log
+$(VIEW_STAGE_FILES) &: $(BUILD)/final.odb $(BUILD)/stamps/views
+	$(call run_stage,views)
 
-$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(VIEWS)/rcd_%.spef $(SIGNED)/stamps/timing_model
-	VIEW_CORNER=$* $(OPENROAD_SIGNED) flow/timing_model.tcl 2>&1 | tee $(SIGNED)/logs/timing_model_$*.log
+$(VIEWS)/rcd_%.lib: $(VIEWS)/rcd_func.sdc $(VIEWS)/rcd_%.spef $(BUILD)/stamps/timing_model
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$*.log
 
 views-commit: views
 	@mkdir -p views
@@ -188,8 +133,8 @@ views-commit: views
 
 check-liberty: $(VIEWS)/rcd_slow.lib $(VIEWS)/rcd_fast.lib
 	@mkdir -p $(BUILD)/logs
-	python3 scripts/check_liberty.py --views $(VIEWS) --work $(SIGNED)/liberty_check --threads $(THREADS) 2>&1 \
-		| tee $(SIGNED)/logs/check_liberty.log
+	python3 scripts/check_liberty.py --views $(VIEWS) --work $(BUILD)/liberty_check --threads $(THREADS) 2>&1 \
+		| tee $(BUILD)/logs/check_liberty.log
 
 # The timing ECO alone, on the routed layout
 eco: $(BUILD)/final.odb
@@ -200,7 +145,7 @@ ci-flow: $(BUILD)/6_scan_stitch.odb
 
 CHECK_STAGE ?= 6_scan_stitch
 CHECK_BUILD ?= $(BUILD)
-# The patch script that names the spare gates in use, for a build of 1.1
+# The patch script that names the spare gates in use, for a metal ECO. Empty: no spare may be wired.
 SPARES_USED ?=
 
 check-floorplan:
@@ -216,10 +161,10 @@ clean:
 	rm -rf $(BUILD)
 
 # Netlist simulations: scan shift through every chain, four-state start-up
-SCAN_NETLIST ?= $(SIGNED)/final.v
-FOURSTATE_NETLIST ?= $(SIGNED)/1_synth.v
+SCAN_NETLIST ?= $(BUILD)/final.v
+FOURSTATE_NETLIST ?= $(BUILD)/1_synth.v
 
-.PHONY: scan-shift fourstate own-checks gds-compare
+.PHONY: scan-shift fourstate own-checks
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST)
@@ -229,18 +174,54 @@ fourstate:
 
 # Each own check on a copy of the build with one fault planted, where it must fail
 own-checks: views
-	OWN_CHECKS_BASE=$(BUILD) tests/own_checks/run.sh $(SIGNED)
+	OWN_CHECKS_ECO=$(ECO_BUILD) tests/own_checks/run.sh $(BUILD)
 
-# 1.0's base masks serve 1.1: every layer below Metal1, and TopMetal1 and TopMetal2, unchanged
-gds-compare: $(BUILD)/final.gds $(SIGNED)/final.gds
-	@mkdir -p $(SIGNED)/reports
-	$(PYTHON_EXE) scripts/gds_base_compare.py $(BUILD)/final.gds $(SIGNED)/final.gds \
-		--report $(SIGNED)/reports/gds_base_compare.txt
+# Metal-only ECO of the final layout: flow/metal_eco.tcl applies a patch script of spare_gate and rewire lines to
+# build/rcd's final database and writes the result to build/rcd_eco. It is not part of sign-off.
+# flow/eco_b7_patch.tcl (written by scripts/eco_patch_map.py) is release 1.1's patch, kept as an example of the format:
+# it names 1.0's cells and nets and does not apply to this layout.
+ECO_PATCH ?=
+# New nets of the patch must match this pattern (b7_* for the example).
+ECO_NEW_NETS ?= eco_*
+ECO_BUILD ?= build/rcd_eco
+OPENROAD_ECO = FLOW_THREADS=$(THREADS) FLOW_BUILD=$(ECO_BUILD) FLOW_BASE_BUILD=$(BUILD) ECO_PATCH=$(ECO_PATCH) \
+	ECO_NEW_NETS='$(ECO_NEW_NETS)' $(OPENROAD_EXE) -no_init -exit -threads $(THREADS)
+
+$(eval $(call stamp_in,$(ECO_BUILD),metal_eco,flow/metal_eco.tcl $(ECO_PATCH) $(FLOW_COMMON) flow/spef.tcl \
+	scripts/spef_opens.py))
+$(eval $(call stamp_in,$(ECO_BUILD),gds,flow/gds.py))
+
+.PHONY: metal-eco gds-compare
+
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb $(ECO_BUILD)/stamps/metal_eco
+	@[ -f "$(ECO_PATCH)" ] || { echo "metal-eco: ECO_PATCH must name the patch script"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/logs
+	$(OPENROAD_ECO) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
+	@! grep -E 'STA-[0-9]+.*(not found|no .* matched)' $(ECO_BUILD)/logs/metal_eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+# The ECO's layout, its floorplan check with the patch's spares and the base-layer compare. The floorplan check counts
+# the broadcast flops of the synthesized netlist, which a metal ECO leaves alone, so it reads the base's.
+metal-eco: $(ECO_BUILD)/final.gds
+	ln -sf $(abspath $(BUILD))/1_synth.v $(ECO_BUILD)/1_synth.v
+	status=0; \
+	$(MAKE) check-floorplan CHECK_STAGE=final CHECK_BUILD=$(ECO_BUILD) SPARES_USED=$(ECO_PATCH) || status=1; \
+	$(MAKE) gds-compare || status=1; \
+	exit $$status
+
+# The base masks serve the ECO: every layer below Metal1, and TopMetal1 and TopMetal2, unchanged
+gds-compare: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON_EXE) scripts/gds_base_compare.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds \
+		--report $(ECO_BUILD)/reports/gds_base_compare.txt
 
 # CI and sign-off
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check formal mutant-tests b7-test bench function early signoff release clock-report unit-size
+.PHONY: ci model-check formal mutant-tests b7-test bench function early signoff release clock-report unit-size \
+	power-units idle-power gate-report
 
 model-check:
 	python3 model/test_model.py
@@ -250,11 +231,11 @@ formal:
 	tests/formal/run.sh $(BUILD)/formal
 	tests/formal/run.sh --selftest $(BUILD)/formal_selftest
 
-# Mutants 95 and 15 on the RTL, which sign-off's mutant simulation cannot kill, and the seed-0 case on a netlist
 # Review B7's case on the RTL, and on 1.0's rcd_cordic, where it must fail
 b7-test:
 	tests/b7/run.sh $(BUILD)/b7
 
+# Mutant 93 and every clock gate held open, on the RTL, and the seed-0 case on a netlist
 MUTANTS_NETLIST ?=
 
 mutant-tests:
@@ -272,34 +253,58 @@ early: $(BUILD)/6_scan_stitch.odb
 ci: model-check formal mutant-tests b7-test function ci-flow early
 
 # Cells and area by unit, from the synthesized and the final netlist
-unit-size: $(SIGNED)/final.odb $(SIGNED)/1_synth.v
-	@mkdir -p $(SIGNED)/reports
-	python3 scripts/unit_size.py $(SIGNED)/1_synth.v $(SIGNED)/final.v $(SIGNED)/reports/unit_size.rst
+unit-size: $(BUILD)/final.odb $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/unit_size.py $(BUILD)/1_synth.v $(BUILD)/final.v $(BUILD)/reports/unit_size.rst
 
-clock-report: $(SIGNED)/final.odb
-	@mkdir -p $(SIGNED)/logs
-	CHECK_STAGE=final $(OPENROAD_SIGNED) scripts/clock_report.tcl 2>&1 | tee $(SIGNED)/logs/clock_report.log
+clock-report: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	CHECK_STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+# Each clock gate: its registers, enable setup, subtree arrivals, and the gated registers' hold in scan shift
+gate-report: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	CHECK_STAGE=final $(OPENROAD) scripts/gate_report.tcl 2>&1 | tee $(BUILD)/logs/gate_report.log
+	CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc $(OPENROAD) scripts/gate_report.tcl 2>&1 \
+		| tee $(BUILD)/logs/gate_report_shift.log
+
+# Power by unit, from the power table of the sign-off run
+power-units:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_units.py $(BUILD)/final.v build/signoff/rcd/power/instances.tsv $(BUILD)/reports/power_units.rst
+
+# Idle power from sign-off's power check on the idle case, and the mean power of a frame with one region
+WORKLOAD_REGIONS ?= 8
+
+idle-power:
+	@mkdir -p $(BUILD)/reports
+	signoff run signoff/rcd_idle.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/idle
+	python3 scripts/frame_power.py build/signoff/rcd/report.json build/signoff/idle/report.json $(WORKLOAD_REGIONS) \
+		$(BUILD)/reports/frame_power.rst
+	python3 scripts/power_units.py $(BUILD)/final.v build/signoff/idle/power/instances.tsv $(BUILD)/reports/idle_units.rst
 
 # The whole sign-off: the command, then our own checks on the final layout.
 # Every part runs, and the target fails if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signed views $(SIGNED)/1_synth.v
+signoff: views $(BUILD)/1_synth.v
 	status=0; \
 	signoff run signoff/rcd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rcd $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-floorplan CHECK_STAGE=final CHECK_BUILD=$(SIGNED) SPARES_USED=flow/eco_b7_patch.tcl || status=1; \
-	$(MAKE) gds-compare || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=final CHECK_BUILD=$(BUILD) SPARES_USED= || status=1; \
 	$(MAKE) check-liberty || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) gate-report || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) mutant-tests MUTANTS_NETLIST=$(SIGNED)/final.v || status=1; \
+	$(MAKE) mutant-tests MUTANTS_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) power-units || status=1; \
+	$(MAKE) idle-power || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Release: sign-off's release bars on the signed layout, nothing open. Its lines go to runs/ by hand.
-release: signed views $(SIGNED)/1_synth.v
+# Release: sign-off's release bars on the built layout, nothing open. Its lines go to runs/ by hand.
+release: views $(BUILD)/1_synth.v
 	@mkdir -p build/signoff
 	signoff run signoff/rcd.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release 2>&1 | tee build/signoff/release.txt
 # end of CI and sign-off

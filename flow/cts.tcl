@@ -26,8 +26,71 @@ clock_tree_synthesis -buf_list $::cts_buffers -root_buf $::cts_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Register leaves
+# The tree builder drives each register cluster with a buf_8, or with the root buffer in small gated trees, which is far
+# more than eight clock pins need. We downsize these leaves and put the old cell back wherever a clock pin below would
+# see more than cts_leaf_slew at the slow corner, or would switch later than the latest register did before.
+proc register_leaves {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set pins {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master getName] eq $::clock_gate_master || [[$iterm getMTerm] getName] ne "CLK"} {
+                set pins {}
+                break
+            }
+            lappend pins "[[$iterm getInst] getName]/CLK"
+        }
+        if {[llength $pins]} { lappend found [list $inst $pins] }
+    }
+    return $found
+}
+
+set leaves [register_leaves]
+set latest 0.0
+foreach leaf $leaves {
+    foreach name [lindex $leaf 1] { set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}] }
+}
+set resized {}
+foreach leaf $leaves {
+    lassign $leaf inst pins
+    set cell [[$inst getMaster] getName]
+    if {$cell eq $::cts_leaf_buffer} continue
+    replace_cell [get_cells [$inst getName]] $::cts_leaf_buffer
+    lappend resized [list $inst $pins $cell]
+}
+estimate_parasitics -placement
+
+set slow_scenes [sta::find_scenes slow]
+set restored 0
+foreach item $resized {
+    lassign $item inst pins cell
+    set slew 0.0
+    set arrival 0.0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} { set slew [expr {max($slew, [$vertex slew_scenes_string $edge $slow_scenes max 0 4])}] }
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    if {$slew > $::cts_leaf_slew || $arrival > $latest} {
+        replace_cell [get_cells [$inst getName]] $cell
+        incr restored
+    }
+}
+estimate_parasitics -placement
+puts [format "%d register leaves, %d now %s, %d kept their cell" [llength $leaves] [expr {[llength $resized] - $restored}] \
+    $::cts_leaf_buffer [expr {[llength $leaves] - [llength $resized] + $restored}]]
+
 # Each SRAM clock pin joins the output of the clock buffer nearest to it among those of its own tree that switch at least
 # sram_clock_advance before the register mean. The read path and the SRAM input hold both gain from the early edge.
+# The walk follows every buffer, because the tree builder's own delay buffers (delaybuf_*) can stand in front of the
+# register tree, and a walk over clkbuf_* alone then offers only the gates' tree, far from the SRAMs.
 proc tree_buffers {root} {
     set found {}
     set nets [list $root]
@@ -37,7 +100,6 @@ proc tree_buffers {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match clk* [$inst getName]]} continue
             set output [$inst findITerm X]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
             lappend found $inst
@@ -74,6 +136,7 @@ estimate_parasitics -placement
 proc gated_registers {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
+    if {[lindex $nets 0] eq "NULL"} { return {} }
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]

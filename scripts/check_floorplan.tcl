@@ -267,8 +267,8 @@ verdict broadcast_copies [expr {$expected > 0 && [dict size $synthesized] == $ex
 # They are placed at detailed placement, so earlier stages have none to check.
 set spares_placed [expr {![regexp {^[2-6]_} $stage]}]
 if {!$spares_placed} { puts "note   spare cells are placed at detailed placement and are not checked at $stage" }
-# A build of 1.1 names the spare gates that its patch wired: their listed pins must be on the listed nets, and their
-# other inputs stay tied.
+# A metal ECO names the spare gates that its patch wired: their listed pins must be on the listed nets, and their
+# other inputs stay tied. Without a patch (SPARES_USED empty) no spare output may drive a net.
 set patch_pins {}
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     set file [open $::env(SPARES_USED)]
@@ -323,6 +323,14 @@ foreach inst [$block getInsts] {
         }
         if {!$tied} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] driven by '$driver'" }
     }
+    if {[dict exists $patch_pins [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend wired "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
 }
 set planned 0
 set mix_ok 1
@@ -337,21 +345,20 @@ if {$spares_placed} {
         [format "%d spare cells (planned %d) in %d clusters, %.2f%% of the %d other cells" $spare_count $planned [dict size $clusters] $share $other_cells]
     verdict spare_ties [expr {[llength $loose] == 0}] \
         "[llength $loose] spare pins or cells off their ties or dont_touch rule [lrange $loose 0 4]"
-    if {[dict size $patch_pins]} {
-        foreach name [dict keys $patch_pins] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { lappend wired "$name missing"; continue }
-            foreach {pin net_name} [dict get $patch_pins $name] {
-                if {[$inst findITerm $pin] eq "NULL"} { lappend wired "$name has no $pin"; continue }
-                set net [[$inst findITerm $pin] getNet]
-                if {[[$inst findITerm $pin] isOutputSignal] && ($net eq "NULL" || [$net getName] ne $net_name)} {
-                    lappend wired "$name/$pin not on $net_name"
-                }
+    foreach name [dict keys $patch_pins] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { lappend wired "$name missing"; continue }
+        foreach {pin net_name} [dict get $patch_pins $name] {
+            if {[$inst findITerm $pin] eq "NULL"} { lappend wired "$name has no $pin"; continue }
+            set net [[$inst findITerm $pin] getNet]
+            if {[[$inst findITerm $pin] isOutputSignal] && ($net eq "NULL" || [$net getName] ne $net_name)} {
+                lappend wired "$name/$pin not on $net_name"
             }
         }
-        verdict spares_used [expr {[llength $wired] == 0}] \
-            "[dict size $patch_pins] spare gates wired by the patch, [llength $wired] pins off the patch's nets [lrange $wired 0 4]"
     }
+    verdict spares_used [expr {[llength $wired] == 0}] \
+        "[expr {[dict size $patch_pins] ? "[dict size $patch_pins] spare gates in the patch" : "no patch"}],\
+        [llength $wired] spare pins off the patch's nets or wired without it [lrange $wired 0 4]"
 
     # Each cluster's cells lie close together, and every core point outside the macros lies within reach of a cluster.
     set centres {}

@@ -18,13 +18,9 @@ if [ -n "$input" ]; then
     input=$(cd "$input" && pwd)
 fi
 cd "$(dirname "$0")/../.."
-input=${input:-$PWD/build/rcd_1.1}
-# A build of 1.1 has no placement stages: those come from its base, 1.0's layout.
-base=${OWN_CHECKS_BASE:-build/rcd}
-[ -d "$base" ] || { echo "own checks: FAIL, base folder $base is missing"; exit 1; }
-base=$(cd "$base" && pwd)
-# The spare gates that 1.1's patch wires are not on their ties.
-spares_used=${OWN_CHECKS_SPARES_USED:-$PWD/flow/eco_b7_patch.tcl}
+input=${input:-$PWD/build/rcd}
+# The GDS base-layer compare serves a metal ECO only, so its cases run when an ECO layout has been built.
+eco=${OWN_CHECKS_ECO:-build/rcd_eco}
 work=${OWN_CHECKS_WORK:-build/own_checks}
 threads=${OWN_CHECKS_THREADS:-2}
 mkdir -p "$work"
@@ -63,8 +59,8 @@ generator_failed() {
 fault="tone_valid 0.48 um off the 2 um pin pitch"
 case_dir=$work/floorplan
 mkdir -p "$case_dir"
-ln -sf "$base/1_synth.v" "$case_dir/1_synth.v"
-if FAULT_SOURCE=$base/6_scan_stitch.odb FAULT_TARGET=$case_dir/6_scan_stitch.odb \
+ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
+if FAULT_SOURCE=$input/6_scan_stitch.odb FAULT_TARGET=$case_dir/6_scan_stitch.odb \
         openroad_run $here/pin_off_pitch.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/6_scan_stitch.odb" ]; then
     FLOW_BUILD=$case_dir CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
     verdict check_floorplan.tcl "$fault" '^FAIL +pin_placement +tone_valid 2\.48 um after' \
@@ -80,8 +76,7 @@ mkdir -p "$case_dir"
 ln -sf "$input/1_synth.v" "$case_dir/1_synth.v"
 if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
         openroad_run $here/spare_removed.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
-    SPARES_USED=$spares_used FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/check_floorplan.tcl \
-        > "$case_dir/check.log" 2>&1
+    SPARES_USED= FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/check_floorplan.tcl > "$case_dir/check.log" 2>&1
     verdict check_floorplan.tcl "$fault" '^FAIL +spare_count +539 spare cells' \
         'checks failed$' $? "$case_dir/check.log"
 else
@@ -99,6 +94,19 @@ if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
         '^(PASS|FAIL) +clock_(slow|fast) ' $? "$case_dir/check.log"
 else
     generator_failed clock_report.tcl "$fault" "$case_dir/generate.log"
+fi
+
+# Gate report on a routed database with delay cells before one clock gate
+fault="two delay cells before u_report's head gate CLK"
+case_dir=$work/gate
+mkdir -p "$case_dir"
+if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
+        openroad_run $here/gate_delay_cell.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
+    FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/gate_report.tcl > "$case_dir/check.log" 2>&1
+    verdict gate_report.tcl "$fault" '^FAIL +fast register skew' \
+        '^(PASS|FAIL) +(slow|fast) register skew' $? "$case_dir/check.log"
+else
+    generator_failed gate_report.tcl "$fault" "$case_dir/generate.log"
 fi
 
 # Scan shift on a netlist with two SCD nets swapped
@@ -158,7 +166,10 @@ fi
 fault="one logic cell of final.gds moved 3 um east"
 case_dir=$work/gds_base
 mkdir -p "$case_dir"
-if ${PYTHON_EXE:-python3} $here/gds_cell_moved.py "$input/final.gds" "$case_dir/final.gds" > "$case_dir/generate.log" 2>&1; then
+if [ ! -f "$eco/final.gds" ]; then
+    printf '%-20s %-50s %s\n' gds_base_compare.py "$fault" "not in this set (no metal ECO in $eco)"
+elif ${PYTHON_EXE:-python3} $here/gds_cell_moved.py "$input/final.gds" "$case_dir/final.gds" > "$case_dir/generate.log" 2>&1
+then
     ${PYTHON_EXE:-python3} scripts/gds_base_compare.py "$input/final.gds" "$case_dir/final.gds" --threads "$threads" \
         --report "$case_dir/check.rpt" > "$case_dir/check.log" 2>&1
     verdict gds_base_compare.py "$fault" '^FAIL +Activ\.drawing +1/0 .* XOR within ' \
@@ -172,15 +183,19 @@ python3 scripts/scan_shift.py "$input/final.v" --work "$work/scan_shift/good" > 
 verdict scan_shift.py "good input final.v" pass '^scan shift: (pass|FAIL), .* chains' $? "$work/scan_shift/good.log"
 FOURSTATE_WORK=$work/fourstate/good scripts/fourstate.sh "$input/1_synth.v" > "$work/fourstate/good.log" 2>&1
 verdict fourstate.sh "good input 1_synth.v" pass '^fourstate: (pass|FAIL), .*, [0-9]+ s$' $? "$work/fourstate/good.log"
-${PYTHON_EXE:-python3} scripts/gds_base_compare.py "$input/final.gds" "$input/final.gds" --threads "$threads" \
-    > "$work/gds_base/good.log" 2>&1
-verdict gds_base_compare.py "good input final.gds against itself" pass '^GDS BASE LAYERS: (SAME|DIFFER)$' $? \
-    "$work/gds_base/good.log"
+if [ -f "$eco/final.gds" ]; then
+    ${PYTHON_EXE:-python3} scripts/gds_base_compare.py "$input/final.gds" "$input/final.gds" --threads "$threads" \
+        > "$work/gds_base/good.log" 2>&1
+    verdict gds_base_compare.py "good input final.gds against itself" pass '^GDS BASE LAYERS: (SAME|DIFFER)$' $? \
+        "$work/gds_base/good.log"
+fi
 if [ "$with_good" -eq 1 ]; then
-    FLOW_BUILD=$base CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
+    FLOW_BUILD=$input CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
     verdict check_floorplan.tcl "good input 6_scan_stitch.odb" pass 'checks failed$' $? "$work/floorplan/good.log"
     FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$work/clock/good.log" 2>&1
     verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast) ' $? "$work/clock/good.log"
+    FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/gate_report.tcl > "$work/gate/good.log" 2>&1
+    verdict gate_report.tcl "good input final.odb" pass '^(PASS|FAIL) +(slow|fast) register skew' $? "$work/gate/good.log"
 fi
 
 echo "own checks: $failures cases failed, $(( SECONDS - started )) s, logs in $work"

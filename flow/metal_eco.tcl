@@ -1,7 +1,10 @@
-# Release 1.1: the B7 patch wired on release 1.0's spare gates, metal only, then the final database and parasitics
+# Metal-only ECO: a patch script wired on the base layout's spare gates, then the final database and parasitics
 source flow/common.tcl
 source flow/spef.tcl
 set base_dir $::env(FLOW_BASE_BUILD)
+set patch_file $::env(ECO_PATCH)
+# Nets that the patch may create, by name
+set ::new_nets [expr {[info exists ::env(ECO_NEW_NETS)] && $::env(ECO_NEW_NETS) ne "" ? $::env(ECO_NEW_NETS) : "eco_*"}]
 read_libraries
 read_db $base_dir/final.odb
 set ::clock_tree_built 1
@@ -19,7 +22,7 @@ set touched {}
 proc patch_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
-        if {![string match b7_* $name]} { error "ECO: net $name is missing" }
+        if {![string match $::new_nets $name]} { error "ECO: net $name is missing and not named $::new_nets" }
         set net [odb::dbNet_create [ord::get_db_block] $name]
     }
     return $net
@@ -72,8 +75,9 @@ proc rewire {name pin from to} {
 # Incremental global routing starts ahead of the patch, so that it sees every net that the patch creates or changes.
 # Started after it, it left the new nets without guides, and the router without them (first trial).
 global_route -start_incremental
-source flow/eco_b7_patch.tcl
+source $patch_file
 set touched [lsort -unique $touched]
+if {![llength $touched]} { error "ECO: $patch_file touches no net" }
 puts "ECO: [llength $touched] nets touched: $touched"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -86,9 +90,9 @@ foreach name $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::build_dir/reports/14_eco_b7_drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $::build_dir/reports/14_eco_b7_antenna.rpt]} {
-    error "ECO: antenna violations after routing, see 14_eco_b7_antenna.rpt"
+detailed_route -output_drc $::build_dir/reports/14_metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[check_antennas -report_file $::build_dir/reports/14_metal_eco_antenna.rpt]} {
+    error "ECO: antenna violations after routing, see 14_metal_eco_antenna.rpt"
 }
 set unrouted {}
 foreach name $touched {
@@ -98,7 +102,7 @@ foreach name $touched {
 if {[llength $unrouted]} { error "ECO: [llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]" }
 
 # The final set, written ahead of extraction, which drops the router's patches from the block
-save_stage 14_eco_b7
+save_stage 14_metal_eco
 write_db $::build_dir/final.odb
 write_def $::build_dir/final.def
 write_verilog $::build_dir/final.v
@@ -136,10 +140,15 @@ foreach corner {slow fast} {
     write_corner_spef $::build_dir/final.spef $::build_dir/final_$corner.spef $corner
     read_spef -corner $corner $::build_dir/final_$corner.spef
 }
-set report $::build_dir/reports/14_eco_b7_paths.rpt
-set patch_nets [get_nets b7_*]
-report_checks -through $patch_nets -path_delay max -corner slow -digits 3 > $report
-report_checks -through $patch_nets -path_delay min -corner slow -digits 3 >> $report
-report_checks -through $patch_nets -path_delay max -corner fast -digits 3 >> $report
-report_checks -through $patch_nets -path_delay min -corner fast -digits 3 >> $report
-stage_report 14_eco_b7
+set report $::build_dir/reports/14_metal_eco_paths.rpt
+set patch_nets [get_nets -quiet $::new_nets]
+set file [open $report w]
+close $file
+if {[llength $patch_nets]} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            report_checks -through $patch_nets -path_delay $delay -corner $corner -digits 3 >> $report
+        }
+    }
+}
+stage_report 14_metal_eco

@@ -1,0 +1,119 @@
+# Clock gates of the routed rcd block: registers, enable setup, subtree skew and scan-shift hold of each gate
+# Run it once with the flow's SDC and once with FLOW_SDC=constraints/shift.sdc, which gives the hold part.
+source flow/common.tcl
+set shift [string match *shift.sdc $::flow_sdc]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.40}]
+load_stage $stage 1
+
+# Parasitics from the routed wires, else from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+    puts "parasitics extracted from the routed wires of $stage"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics estimated from the placement of $stage (not routed)"
+}
+set failures 0
+
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc arrival_of {inst corner} {
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner] * 1e9}]
+}
+
+set gates [masters_named $::clock_gate_master]
+if {![llength $gates]} {
+    puts "FAIL   gate_report            no clock gate of $::clock_gate_master"
+    exit 1
+}
+
+# Hold of the gated registers in scan shift, where scan_en holds every gate open
+if {$shift} {
+    set worst_name ""
+    set worst ""
+    foreach gate $gates {
+        foreach inst [gated_registers $gate] {
+            foreach term {D SCD} {
+                set pin [get_pins -quiet [$inst getName]/$term]
+                if {$pin eq ""} continue
+                set slack [get_property $pin slack_min]
+                if {$slack eq "" || $slack eq "INF"} continue
+                if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_name [$inst getName]/$term }
+            }
+        }
+    }
+    if {$worst eq ""} {
+        puts "FAIL   gate_report            no hold check on a gated register in shift mode"
+        exit 1
+    }
+    puts [format "%-6s shift hold of the gated registers, worst %.3f ns at %s" [expr {$worst >= 0 ? "PASS" : "FAIL"}] $worst $worst_name]
+    exit [expr {$worst < 0 ? 1 : 0}]
+}
+
+# Register mean of the whole block, each corner
+set found [::clock_arrival::latencies [::clock_arrival::macros]]
+set by_corner {}
+dict for {pin corners} [dict get $found clk_core] {
+    dict for {corner seconds} $corners { dict lappend by_corner $corner $seconds }
+}
+foreach corner {slow fast} {
+    set times [dict get $by_corner $corner]
+    set low($corner) [expr {[tcl::mathfunc::min {*}$times] * 1e9}]
+    set high($corner) [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+    set mean($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+# Each gate in func mode
+puts [format "%-44s %5s %9s %-23s %-23s" gate regs "setup ns" "slow min/max vs mean" "fast min/max vs mean"]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set name [$gate getName]
+    set registers [gated_registers $gate]
+    set setup [get_property [get_pins $name/GATE] slack_max]
+    if {![llength $registers] || $setup eq "" || $setup eq "INF"} {
+        puts "FAIL   gate_report            $name has no registers or no enable setup check"
+        incr failures
+        continue
+    }
+    set row [format "%-44s %5d %9.3f" $name [llength $registers] $setup]
+    if {$setup < 0} { incr failures }
+    foreach corner {slow fast} {
+        set times {}
+        foreach inst $registers { lappend times [arrival_of $inst $corner] }
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        append row [format " %+8.3f %+8.3f      " [expr {$first - $mean($corner)}] [expr {$last - $mean($corner)}]]
+    }
+    puts $row
+}
+foreach corner {slow fast} {
+    set skew [expr {$high($corner) - $low($corner)}]
+    if {$skew > $skew_max} { incr failures }
+    puts [format "%-6s %s register skew %.3f ns (limit %.2f)" [expr {$skew <= $skew_max ? "PASS" : "FAIL"}] $corner $skew $skew_max]
+}
+
+exit [expr {$failures ? 1 : 0}]

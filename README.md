@@ -165,12 +165,15 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | model self-check, the formal proofs and their self-test, the mutant tests, the B7 test on 1.0's CORDIC, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching with the floorplan check, `signoff run --early` on the placed database |
 | `make bench` | the testbench against the model's cases |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | release 1.0's flow, stage by stage, into `build/rcd`. Its last stage is the timing ECO, which repairs the routed layout against its extracted parasitics and writes `final.odb`, `final.def`, `final.v` and `final.spef`. |
-| `make signed` | release 1.1 in `build/rcd_1.1`: the B7 patch on 1.0's routed layout, its routing, extraction and GDS; `make eco-patch` maps the patch script again after a change of its generator |
-| `make views` | the hand-off views of 1.1 in `build/rcd_1.1/views` (GDS, LEF, netlist, Liberty and SPEF at both corners, functional SDC, pin list); `make views-commit` copies the committed ones to `views/` |
-| `make signoff` | rebuilds what is out of date to both layouts and the views, runs `signoff run signoff/rcd.toml` and our own checks (floorplan, pins and spare cells, the GDS base-layer compare, the Liberty models, clock skew and insertion delay, cells by unit, scan shift through every chain, four-state start-up, the mutant tests on 1.1's netlist, the planted faults); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow from `rtl/`, stage by stage, into `build/rcd`. Its last stage is the timing ECO, which repairs the routed layout against its extracted parasitics and writes `final.odb`, `final.def`, `final.v` and `final.spef`. |
+| `make metal-eco ECO_PATCH=FILE` | a metal-only ECO of the final layout in `build/rcd_eco` (`flow/metal_eco.tcl`): the patch's spare gates wired, the touched nets routed again, extraction and GDS, then the floorplan check with the patch's spare gates and `make gds-compare`. New nets must match `ECO_NEW_NETS` (`eco_*` by default). Release 1.1's `flow/eco_b7_patch.tcl` shows the patch format and does not apply to this layout. Not part of `make signoff`. |
+| `make views` | the hand-off views in `build/rcd/views` (GDS, LEF, netlist, Liberty and SPEF at both corners, functional SDC, pin list). `make views-commit` copies the committed ones to `views/`. |
+| `make signoff` | rebuilds what is out of date to the layout and the views, runs `signoff run signoff/rcd.toml` and our own checks (floorplan, pins and spare cells with none wired, the Liberty models, clock skew and insertion delay, the clock gates, cells by unit, scan shift through every chain, four-state start-up, the mutant tests on the final netlist, the planted faults), and writes the power reports of `make power-units` and `make idle-power`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make gate-report` | each clock gate's registers, enable setup slack at the slow corner and subtree arrivals against the register mean, and the gated registers' hold in scan shift, on the final layout |
+| `make power-units` | power by unit from the sign-off run's power table, in `build/rcd/reports/power_units.rst` |
+| `make idle-power` | `signoff run signoff/rcd_idle.toml --only power`, then the mean power of a frame with one region (`WORKLOAD_REGIONS` is the number of regions in the workload case) in `build/rcd/reports/frame_power.rst` and the idle power by unit in `build/rcd/reports/idle_units.rst` |
 | `make release` | `signoff run --release` on the built layout |
-| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs, the mutant tests, the B7 case on 1.0's CORDIC, each own check on a planted fault, 1.0's GDS against 1.1's |
+| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs, the mutant tests, the B7 case on 1.0's CORDIC, each own check on a planted fault, and the base layers of the final GDS against the metal ECO's |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 
 `build/` is made by the flow and never committed.
