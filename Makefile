@@ -221,7 +221,7 @@ gds-compare: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci model-check formal mutant-tests b7-test bench function early signoff release clock-report unit-size \
-	power-units idle-power gate-report
+	power-units idle-power gate-report gate-check report-proof
 
 model-check:
 	python3 model/test_model.py
@@ -230,6 +230,14 @@ model-check:
 formal:
 	tests/formal/run.sh $(BUILD)/formal
 	tests/formal/run.sh --selftest $(BUILD)/formal_selftest
+
+# The report queue against 1.1's at the ports, with SBY (about ten minutes, outside CI)
+report-proof:
+	tests/formal/report_queue.sh $(BUILD)/report_proof
+
+# The clock gate check from power-up in a four-state simulation, and without its guard, where it must fire
+gate-check:
+	tests/gate_check/run.sh $(BUILD)/gate_check
 
 # Review B7's case on the RTL, and on 1.0's rcd_cordic, where it must fail
 b7-test:
@@ -250,7 +258,7 @@ function:
 early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/rcd.toml --early $(BUILD)/6_scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-check formal mutant-tests b7-test function ci-flow early
+ci: model-check formal mutant-tests gate-check b7-test function ci-flow early
 
 # Cells and area by unit, from the synthesized and the final netlist
 unit-size: $(BUILD)/final.odb $(BUILD)/1_synth.v

@@ -12,6 +12,16 @@ requirements and the specification. That reading gave B1 to B8. B9 came
 later, from comparing the RTL's input queue with framing rule 3 while the
 bench was extended for a surviving mutant.
 
+Release 2.0 changed the architecture in two places, the clock gates of the
+section *Power* of the plan and the report queue, and its RTL was read
+again by a reader who had no part in it. That reader co-simulated every
+changed unit against release 1.1's with random inputs and resets (one to
+three million cycles each, every output compared in every cycle), proved the
+new report queue equal to 1.1's at the ports with SBY, and traced each
+gate's enable by hand. No fault was found at the ports. C1 and C2 are that
+reading's results. The per-bank queue gates in ingest came after it, from
+the clock tree (C3), and had a second reading of their own.
+
 ====  ==============================================  ========  ==============================================  ==============================================
 Id    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ==============================================
@@ -93,4 +103,20 @@ B9    Framing rule 3 (fix of B4) said that no         low       Rule 3 and the f
                                                                                                                 waiting fails the run if it finds a free slot.
                                                                                                                 An RTL copy with a three-beat input queue
                                                                                                                 fails eight runs.
+C1    The gate check in ``rcd_clock_gate`` fired in   low       The check skips an enable that is not known:    ``tests/gate_check/run.sh`` (``make ci``): a
+      a four-state simulation at power-up, before               it fires only when the enable and the test      four-state run of the report queue from
+      the first reset, because the enables are                  enable are both a known 0.                      power-up stays quiet, and the check without
+      unknown and a gated clock that goes from 0 to                                                             its guard fires there.
+      x counts as an edge.
+C2    After the report queue empties, ``rpt_data``    low       None needed. The interface specification says   ``tests/formal/report_queue.sh``: SBY proves
+      keeps the last report where 1.1 showed an                 that ``rpt_data`` has no meaning while          room, ``rpt_valid`` and ``rpt_data`` under
+      older entry (found by SBY in 9 steps). The                ``rpt_valid`` is low, and its section *Flow     ``rpt_valid`` equal to 1.1's from any reset,
+      value has no meaning there, but a port-level              control* now names the difference.              and its self-test finds the difference while
+      comparison of 1.1 with 2.0 must mask it.                                                                  ``rpt_valid`` is low. Every bench run.
+C3    The bank write queues' registers sat behind     medium    Each bank queue's word registers have their     The gate report of the clock tree stage and of
+      ingest's framing gate, so that gate's tree                own gate at their bank, opened by a push into   the routed layout (``make gate-report``), and
+      spanned all four banks. After the tree its                that queue, and the queue flags are on the      the clock report's register skew. A second
+      registers ranged from 0.18 ns early to 0.43 ns            free clock. Gates whose registers come out      reading co-simulated the new ingest against
+      late, and the register skew was 0.73 ns                   late now move their clock pin up the tree.      1.1's.
+      against the plan's 0.40 ns.
 ====  ==============================================  ========  ==============================================  ==============================================

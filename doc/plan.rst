@@ -236,11 +236,14 @@ Clocking and reset
 ------------------
 
 ``clk_core`` is the only functional clock. Every register is on one tree
-built from the ``clk`` pin, with a clock gate (``rcd_clock_gate`` on
-sg13g2_slgcp_1) for each lane, for the cancel unit and for the CORDIC. A lane
-gate is open while its lane holds a code below 256 in the current pass, from
-the seed load to the end of the drain. The gates' test enable is ``scan_en``,
-so shift reaches every flop.
+built from the ``clk`` pin. Clock gates (``rcd_clock_gate`` on
+sg13g2_slgcp_1) stop every unit that has nothing to do: each lane, the cancel
+unit and the CORDIC since release 1.0, and since release 2.0 also ingest, the
+slots, each bank port, the sweep's seed chain and holding registers, the
+broadcast copies, peak search, the metric store and the report queue
+(section *Power*). A lane gate is open while its lane holds a code below 256
+in the current pass, from the seed load to the end of the drain. The gates'
+test enable is ``scan_en``, so shift reaches every flop.
 
 The SRAM clock pins are tapped from the tree ahead of the registers. The read
 path from a tone bank to its output register leaves little room: with the
@@ -249,6 +252,19 @@ uncertainty and 0.35 ns of setup, 0.53 ns remain for the wire and the enable
 mux. An SRAM clock 0.25 to 0.5 ns ahead of the register mean adds that much.
 The same lead helps the macro inputs, which need 0.85 to 1.09 ns of hold at
 the slow corner. Hold repair covers what the lead does not.
+
+The tone banks also bound any faster speed grade. A 133 MHz clock (7.5 ns)
+leaves 7.5 - 0.25 - 0.35 = 6.9 ns for the read after uncertainty and setup,
+below the macro's 6.86 ns with 5% derate (7.20 ns), even with the early SRAM
+clock. Such a grade would need a two-cycle bank read: the DOUT register
+samples two edges after the address, under a multicycle path of 2 from the
+macro that a proof must back (port B's address and read enable held for both
+cycles, and DOUT never sampled between). One port can then read only every
+other cycle, so keeping one tile a cycle needs a second read in flight on
+port A, which ingest now uses for its writes. The six-cycle tile latency from the bank address register to the
+accumulator must still hold, so the extra cycle has to come out of another
+stage, for example by merging the broadcast copies into the DOUT register.
+Release 2.0 does not build it.
 
 The tree's targets are an insertion delay of at most 3.0 ns and a register
 skew of at most 0.40 ns at every corner, about 5% of the period, which
@@ -452,6 +468,141 @@ blocked the rails' via stacks to TopMetal1. TopMetal2 is never drawn. The
 static drop is taken with feed points where the chip's TopMetal2 straps are
 assumed to cross ours, every 150 um for each net (integration notes,
 *Supply*), and must stay within 3% on each rail.
+
+Power
+-----
+
+Each of the three blocks in the baseband spends most of a 5 ms frame (600,000
+cycles) waiting for its next ranging region, so we judge power by two
+figures besides the workload's. Sign-off's power check gives the workload
+power (``power_mw``): the mean over the bench run ``workload`` on the final
+netlist with extracted parasitics at the typical corner. Idle power is the
+same check on the same layout over the gap of the case ``idle``
+(``signoff/rcd_idle.toml``): the block is configured, has ended a region and
+sent its report, the clock runs, and no beat comes for 60,000 cycles. The
+window starts 310 cycles after the report. The frame figure is the mean over
+one frame with one four-user region,
+
+   P_frame = (E_region + P_idle x (5 ms - T_region)) / 5 ms,
+
+where E_region and T_region are the workload's energy and time over its
+eight regions (``scripts/frame_power.py``). The workload spaces its region
+starts 20,000 cycles apart, so E_region includes about 2,000 cycles of
+waiting at the workload's own activity.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (run 9) draws 58.6 mW on the workload and 32.5 mW idle, and its
+frame figure is 33.4 mW, so the idle figure decides the frame. By unit
+(``scripts/power_units.py`` on sign-off's instance table):
+
+========================  ==========  ==========
+Unit                      Workload    Idle
+                          (mW)        (mW)
+========================  ==========  ==========
+clock buffers             18.21       14.07
+ingest and slots          7.77        8.02
+tone banks and ports      12.84       2.30
+lanes (ten)               9.97        0.48
+broadcast copies          2.40        1.50
+sweep                     2.22        2.58
+report queue              1.29        1.28
+peak search               0.63        0.72
+cancel and CORDIC         0.58        0.00
+metric store              0.45        0.47
+control and reset         0.48        0.57
+spare cells               0.34        0.34
+other buffers             1.31        0.12
+total                     58.55       32.49
+========================  ==========  ==========
+
+Most of it is clock. A register that is clocked but holds its value costs
+about 4.4 uW at the typical corner (sweep, peak search and control average
+4.3 to 4.4 uW a flop), against 0.5 uW for the cancel unit's gated flops, and
+its share of the tree's leaves costs about 2.5 uW more (14.07 mW of buffers
+for about 5,700 clock pins). In 1.1 only the lanes, cancel and the CORDIC
+were gated. Ingest alone has 1,399 flops, and its framing and turn-back
+pipeline runs only while beats come, which is 8% of the workload and none of
+the idle time. The tone banks' macros draw 10.4 mW of the workload, all of it
+in accesses: the Liberty gives a macro no clock power while its enable is
+low, and every sweep read and cancel write is needed.
+
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change stops clocks where the table shows registers that wait. The
+savings expected below take 6.9 uW for each register that the gate stops,
+times the share of time it is stopped.
+
+==========================  =====  ==================================  ==========  ==========
+Gate                        Flops  Open while                          Workload    Idle
+                                                                       (mW)        (mW)
+==========================  =====  ==================================  ==========  ==========
+ingest skid entries (2)     126    the entry takes a beat              0.8         0.9
+ingest configuration        520    a packet beat is written            3.4         3.6
+ingest framing pipeline     507    a beat waits, a region is framed,   3.2         3.5
+                                   or a turn-back stage holds a tone
+ingest bank queues (4)      228    a word is pushed into that queue    1.5         1.6
+slot configuration (3)      102    the slot opens                      0.7         0.7
+bank ports (4)              440    a request of either port is in      0.5         3.0
+                                   flight
+broadcast copies            288    a sweep tile is one cycle away      0.5         2.0
+sweep seed chain            165    the chain runs (10 of 151 cycles)   1.0         1.1
+sweep holding registers     254    capture and drain (11 of 151)       1.6         1.7
+peak search                 139    from start until done falls         0.9         1.0
+metric store                91     a drain, a read or a sum clear      0.5         0.6
+report head and entries     256    that register loads                 1.7         1.8
+total                                                                  16          21
+==========================  =====  ==================================  ==========  ==========
+
+So we expect about 42 mW on the workload and about 11 mW idle. Several of
+these gates also replace a multiplexer: the seed registers now shift each new seed
+in at the last lane instead of decoding a lane number, and the holding
+registers, skid entries, queue words, slot configurations and report entries
+load with no hold path, because the gate is their only enable. Each bank
+queue has its own gate because the queues sit at their banks, in the four
+corners. Behind one gate with the framing pipeline they made a tree that
+spanned the core and came out up to 0.43 ns late (design review, C3).
+
+Left alone:
+
+* The lanes, cancel and the CORDIC were gated already. What the lanes draw is
+  the arithmetic of real tiles.
+* The tone banks' enables are per access already, and nothing remains there:
+  the macros draw nothing between accesses. Fewer passes would need more
+  lanes, which the fixed outline does not hold.
+* The control unit, the sweep's sequencer and read tags, the slot pointers and
+  the reset synchronizer stay on the free clock, about 330 flops. They decide
+  the gates' enables, and gating them would save under 2 mW idle.
+* The 54 spare flops stay clocked from the tree, so that a later ECO can use
+  one without a new clock wire (0.34 mW).
+* In the idle case the bench drives random data on ``tone_data`` while
+  ``tone_valid`` is low. Only the input buffers and the skid entries' inputs
+  see it (about 0.1 mW).
+
+Every gate's enable is the OR of the conditions under which one of its
+registers loads a value that is later used. For the skid entries, the bank
+queues, the slots, the seed chain, the holding registers and the report
+entries the gate is the only enable, so a gate stuck open changes an output
+and the bench sees it.
+For the others (configuration, framing, bank ports, broadcast, peak, metric
+store) the registers keep their own load conditions, and a gate stuck open
+changes no output. The assertion in ``rcd_clock_gate`` fires on any gated
+edge with the enable low, and the own mutant tests hold each gate open and
+require a failure.
+
+The report queue
+~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the report queue was a shift register, and
+``rpt_ready`` decided through the fill count where a push landed and whether
+every entry moved. That was the worst setup path of the block (3.1 ns inside
+it after the 4.2 ns budget). In release 2.0 the ``rpt_data`` register is the
+queue's head, and the other three entries form a circular buffer with read and
+write pointers. ``rpt_ready`` now only decides, through three gate levels,
+which of the four registers loads, and the entries never move. The ports
+behave as before (interface specification, *Flow control*).
 
 Verification
 ------------

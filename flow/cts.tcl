@@ -132,7 +132,9 @@ estimate_parasitics -placement
 # Gated branches
 # The tree builder clocks each gate from its own estimate of the subtree below it. On the detailed placement of run 4
 # the cancel unit's 623 registers came out 0.16 ns ahead of the register mean, which alone set the slow-corner skew.
-# A gate whose registers average more than gate_balance_tolerance early gets clock buffers in front of its clock pin.
+# With thirty gates in release 2.0 some subtrees also come out late, by up to 0.2 ns. In each round a gate whose
+# registers average more than gate_balance_tolerance early gets a clock buffer in front of its clock pin, and one that
+# is as late moves its clock pin one level up the tree, to the input net of the buffer that drove it.
 proc gated_registers {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -163,18 +165,64 @@ proc mean_arrival {pins corner} {
     return [expr {$total / [llength $pins] * 1e9}]
 }
 
+proc move_gate_up {gate} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return 0 }
+    set upper [[$driver findITerm A] getNet]
+    set sinks 0
+    foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    if {$sinks >= $::cts_cluster_size} { return 0 }
+
+    # The timer's own edit commands keep the parasitics consistent, where odb edits would not.
+    set pin [get_pins [$gate getName]/CLK]
+    disconnect_pin [get_nets [$net getName]] $pin
+    connect_pin [get_nets [$upper getName]] $pin
+    set left 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr left }
+    }
+    if {!$left} {
+        set name [$net getName]
+        delete_instance [get_cells [$driver getName]]
+        delete_net [get_nets $name]
+    }
+    return 1
+}
+
+set gates {}
 foreach gate [masters_named $::clock_gate_master] {
     set pins [gated_registers $gate]
-    if {![llength $pins]} continue
-    set added 0
-    while {1} {
-        set shortfall [expr {[mean_clock_arrival clk_core slow] - [mean_arrival $pins slow]}]
-        if {$shortfall < $::gate_balance_tolerance || $added >= $::gate_delay_limit} break
-        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay
-        estimate_parasitics -placement
-        incr added
+    if {[llength $pins]} { lappend gates [list $gate $pins] }
+}
+for {set round 0} {$round < $::gate_balance_rounds} {incr round} {
+    set register_mean [mean_clock_arrival clk_core slow]
+    set changed 0
+    foreach item $gates {
+        lassign $item gate pins
+        set late [expr {[mean_arrival $pins slow] - $register_mean}]
+        if {$late < -$::gate_balance_tolerance} {
+            insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay
+            incr changed
+        } elseif {$late > $::gate_balance_tolerance} {
+            incr changed [move_gate_up $gate]
+        }
     }
-    puts [format "%s: %d registers, %.3f ns early after %d buffers" [$gate getName] [llength $pins] $shortfall $added]
+    estimate_parasitics -placement
+    puts "gate balancing round $round: $changed gates changed"
+    if {!$changed} break
+}
+set register_mean [mean_clock_arrival clk_core slow]
+foreach item $gates {
+    lassign $item gate pins
+    puts [format "%s: %d registers, %+.3f ns against the register mean" [$gate getName] [llength $pins] \
+        [expr {[mean_arrival $pins slow] - $register_mean}]]
 }
 detailed_placement
 

@@ -109,7 +109,7 @@ set ::sram_clock_advance 0.30
 set ::clock_gate_master sg13g2_slgcp_1
 set ::gate_balance_tolerance 0.05
 set ::gate_delay_cell sg13g2_buf_2
-set ::gate_delay_limit 4
+set ::gate_balance_rounds 4
 
 # Routing
 set ::signal_layers Metal2-Metal5

@@ -18,7 +18,7 @@ module rcd_clock_gate (
   // a gate stuck open changes no output and only this check sees it. An
   // unknown enable at power-up, before the first reset, is no fault.
   always_ff @(posedge gated_clk) begin
-    assert ($isunknown({enable, test_enable}) || enable || test_enable)
+    assert (enable !== 1'b0 || test_enable !== 1'b0)
       else $error("rcd_clock_gate: clock edge while the gate enable is low");
   end
 

@@ -8,8 +8,9 @@
 // is a single compare. A kept position then passes two turn-back stages
 // (partial products, then sum, round and clamp) and is pushed as two words,
 // antenna 0 then antenna 1, into the write queue of its bank. Between beats
-// the skid entries, the configuration and the framing pipeline each sit
-// behind a clock gate, so only the queue pointers and tone_ready are clocked.
+// the skid entries, the configuration, the framing pipeline and the queues'
+// words each sit behind a clock gate, so only the pointers, the queue flags
+// and tone_ready are clocked.
 module rcd_ingest (
   input  logic         clk,
   input  logic         rst_n,
@@ -277,9 +278,9 @@ module rcd_ingest (
   end
 
   // Framing clock
-  // With no head beat in DROP and every stage behind it empty, no framing
+  // With no head beat in DROP and both turn-back stages empty, no framing
   // register changes, so the whole pipeline stops.
-  assign framing_busy = head_valid | (state != DROP) | turn_push | product_push | (|bank_write);
+  assign framing_busy = head_valid | (state != DROP) | turn_push | product_push;
 
   rcd_clock_gate u_clock_gate_framing (
     .clk         (clk),
@@ -482,23 +483,43 @@ module rcd_ingest (
   assign queue_word = product_on ? {turned[1], turned[0]} : product_data;
 
   // Bank write queues
-  always_ff @(posedge framing_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_first <= '0;
-      queue_second <= '0;
-      for (int p = 0; p < 4; p++) begin
+  // Each queue sits at its own bank, so its word registers have a gate of
+  // their own that opens only for a push into that queue.
+  for (genvar p = 0; p < 4; p++) begin : gen_queue
+    logic queue_load;
+    logic queue_clk;
+
+    assign queue_load = product_push & (product_bank == 2'(p));
+
+    rcd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue_addr[p] <= '0;
         queue_data0[p] <= '0;
         queue_data1[p] <= '0;
+      end else begin
+        queue_addr[p] <= product_addr;
+        queue_data0[p] <= queue_word[23:0];
+        queue_data1[p] <= queue_word[47:24];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_first <= '0;
+      queue_second <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (product_push && product_bank == 2'(p)) begin
           queue_first[p] <= 1'b1;
           queue_second[p] <= 1'b1;
-          queue_addr[p] <= product_addr;
-          queue_data0[p] <= queue_word[23:0];
-          queue_data1[p] <= queue_word[47:24];
         end else if (queue_first[p]) begin
           queue_first[p] <= 1'b0;
         end else begin

@@ -85,21 +85,22 @@ def lose_reset(text, register):
     which is how the sign-off mutant ties the flop's reset pin inactive.
     """
     lines = text.splitlines(keepends=True)
-    head = "  always_ff @(posedge clk or negedge rst_n) begin\n"
     blocks = []
     for first, line in enumerate(lines):
-        if line != head:
+        head = re.match(r"(\s*)always_ff @\(posedge clk or negedge rst_n\) begin\n", line)
+        if not head:
             continue
-        last = lines.index("  end\n", first)
+        indent = head.group(1)
+        last = lines.index(f"{indent}end\n", first)
         if any(assigned(body) == register for body in lines[first:last]):
-            blocks.append((first, last))
+            blocks.append((first, last, indent))
     if len(blocks) != 1:
         fail(f"{register} is assigned in {len(blocks)} reset blocks, expected 1")
-    first, last = blocks[0]
+    first, last, indent = blocks[0]
     block = lines[first + 1:last]
-    if block[0] != "    if (!rst_n) begin\n":
+    if block[0] != f"{indent}  if (!rst_n) begin\n":
         fail(f"the block of {register} does not open with its reset branch")
-    split = next(n for n, line in enumerate(block) if line.startswith("    end else "))
+    split = next(n for n, line in enumerate(block) if line.startswith(f"{indent}  end else "))
     reset_lines = [line for line in block[1:split] if assigned(line) == register]
     if len(reset_lines) != 1:
         fail(f"{register} has {len(reset_lines)} reset assignments, expected 1")
@@ -109,7 +110,7 @@ def lose_reset(text, register):
     moved += [line for line in block[split + 1:] if assigned(line) in (None, register)]
 
     result = lines[:first + 1] + kept + lines[last:last + 1]
-    result += ["\n", "  always_ff @(posedge clk) begin\n"] + moved + ["  end\n"]
+    result += ["\n", f"{indent}always_ff @(posedge clk) begin\n"] + moved + [f"{indent}end\n"]
     return "".join(result + lines[last + 1:])
 
 
