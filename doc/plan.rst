@@ -359,9 +359,13 @@ Floorplan
 ---------
 
 Sizes come from the measured synthesis of the ten-lane RTL (commit 11bf435).
-The RTL is frozen at that commit (RTL freeze), and the flow uses the outline
+The RTL was frozen at that commit (RTL freeze), and the flow uses the outline
 below as fixed. After the freeze an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. Release 2.0 keeps the outline, which is not
+computed again from its smaller cell area, and its RTL is frozen at commit
+5592250, where the clock gates, the new report queue and the bank queues'
+gates are in and the bench passes 12 of 12 runs, coverage reaches 100% of
+lines and 98.3% of branches, and 27 of 30 and 16 of 20 mutants are caught.
 
 =================================  ===========================================
 Item                               Value
@@ -513,7 +517,7 @@ cancel and CORDIC         0.58        0.00
 metric store              0.45        0.47
 control and reset         0.48        0.57
 spare cells               0.34        0.34
-other buffers             1.31        0.12
+buffers and clock gates   1.37        0.14
 total                     58.55       32.49
 ========================  ==========  ==========
 

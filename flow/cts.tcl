@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # Register leaves
 # The tree builder drives each register cluster with a buf_8, or with the root buffer in small gated trees, which is far
 # more than eight clock pins need. We downsize these leaves and put the old cell back wherever a clock pin below would
-# see more than cts_leaf_slew at the slow corner, or would switch later than the latest register did before.
+# see more than cts_leaf_slew at the slow corner, or would switch more than cts_leaf_delay later than before, so that
+# the downsizing leaves the skew as the tree builder made it.
 proc register_leaves {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -51,34 +52,35 @@ proc register_leaves {} {
     return $found
 }
 
-set leaves [register_leaves]
-set latest 0.0
-foreach leaf $leaves {
-    foreach name [lindex $leaf 1] { set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}] }
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach name $pins { set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}] }
+    return $latest
 }
+
+set leaves [register_leaves]
 set resized {}
 foreach leaf $leaves {
     lassign $leaf inst pins
     set cell [[$inst getMaster] getName]
     if {$cell eq $::cts_leaf_buffer} continue
-    replace_cell [get_cells [$inst getName]] $::cts_leaf_buffer
-    lappend resized [list $inst $pins $cell]
+    lappend resized [list $inst $pins $cell [latest_arrival $pins]]
+}
+foreach item $resized {
+    replace_cell [get_cells [[lindex $item 0] getName]] $::cts_leaf_buffer
 }
 estimate_parasitics -placement
 
 set slow_scenes [sta::find_scenes slow]
 set restored 0
 foreach item $resized {
-    lassign $item inst pins cell
+    lassign $item inst pins cell before
     set slew 0.0
-    set arrival 0.0
     foreach name $pins {
-        set pin [get_pins $name]
-        set vertex [lindex [$pin vertices] 0]
+        set vertex [lindex [[get_pins $name] vertices] 0]
         foreach edge {rise fall} { set slew [expr {max($slew, [$vertex slew_scenes_string $edge $slow_scenes max 0 4])}] }
-        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
     }
-    if {$slew > $::cts_leaf_slew || $arrival > $latest} {
+    if {$slew > $::cts_leaf_slew || [latest_arrival $pins] > $before + $::cts_leaf_delay} {
         replace_cell [get_cells [$inst getName]] $cell
         incr restored
     }
@@ -132,9 +134,9 @@ estimate_parasitics -placement
 # Gated branches
 # The tree builder clocks each gate from its own estimate of the subtree below it. On the detailed placement of run 4
 # the cancel unit's 623 registers came out 0.16 ns ahead of the register mean, which alone set the slow-corner skew.
-# With thirty gates in release 2.0 some subtrees also come out late, by up to 0.2 ns. In each round a gate whose
+# With over thirty gates in release 2.0 some subtrees also come out late, by up to 0.2 ns. In each round a gate whose
 # registers average more than gate_balance_tolerance early gets a clock buffer in front of its clock pin, and one that
-# is as late moves its clock pin one level up the tree, to the input net of the buffer that drove it.
+# is later than gate_move_threshold moves its clock pin up the tree, to the input net of the buffer that drove it.
 proc gated_registers {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -157,6 +159,8 @@ proc gated_registers {gate} {
 }
 
 proc mean_arrival {pins corner} {
+    # The arrivals are read from the timer's paths, which an edit of the tree leaves stale until timing is updated.
+    sta::worst_slack_cmd max
     set total 0.0
     foreach name $pins {
         set vertex [lindex [[get_pins $name] vertices] 0]
@@ -165,31 +169,39 @@ proc mean_arrival {pins corner} {
     return [expr {$total / [llength $pins] * 1e9}]
 }
 
+# The gate's clock pin climbs to the first net above it that has room for one more load, at most two levels up.
 proc move_gate_up {gate} {
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    set net [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return 0 }
+        set upper [[$driver findITerm A] getNet]
+        set sinks 0
+        foreach iterm [$upper getITerms] {
+            if {[$iterm isInputSignal]} { incr sinks }
+        }
+        if {$sinks < $::cts_cluster_size} break
+        set net $upper
+        set upper ""
     }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return 0 }
-    set upper [[$driver findITerm A] getNet]
-    set sinks 0
-    foreach iterm [$upper getITerms] {
-        if {[$iterm isInputSignal]} { incr sinks }
-    }
-    if {$sinks >= $::cts_cluster_size} { return 0 }
+    if {$upper eq ""} { return 0 }
 
-    # The timer's own edit commands keep the parasitics consistent, where odb edits would not.
+    # The pin moves with the timer's own edit commands, which keep its graph consistent where odb edits would not. A
+    # buffer left without a load goes, with its net.
+    set own [[$gate findITerm CLK] getNet]
     set pin [get_pins [$gate getName]/CLK]
-    disconnect_pin [get_nets [$net getName]] $pin
+    if {[llength $pin] != 1} { return 0 }
+    disconnect_pin [get_nets [$own getName]] $pin
     connect_pin [get_nets [$upper getName]] $pin
     set left 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [$own getITerms] {
         if {[$iterm isInputSignal]} { incr left }
     }
-    if {!$left} {
-        set name [$net getName]
+    if {!$left && $level == 0} {
+        set name [$own getName]
         delete_instance [get_cells [$driver getName]]
         delete_net [get_nets $name]
     }
@@ -201,17 +213,24 @@ foreach gate [masters_named $::clock_gate_master] {
     set pins [gated_registers $gate]
     if {[llength $pins]} { lappend gates [list $gate $pins] }
 }
+# The target stays the register mean of the built tree, so that the gates do not chase a mean that their own moves
+# shift. A move up gains about one buffer stage (0.12 ns), so only a gate later than gate_move_threshold moves.
+set target [mean_clock_arrival clk_core slow]
 for {set round 0} {$round < $::gate_balance_rounds} {incr round} {
-    set register_mean [mean_clock_arrival clk_core slow]
     set changed 0
     foreach item $gates {
         lassign $item gate pins
-        set late [expr {[mean_arrival $pins slow] - $register_mean}]
+        set late [expr {[mean_arrival $pins slow] - $target}]
         if {$late < -$::gate_balance_tolerance} {
             insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay
+            puts [format "round %d: %s %+.3f ns, buffer added" $round [$gate getName] $late]
             incr changed
-        } elseif {$late > $::gate_balance_tolerance} {
-            incr changed [move_gate_up $gate]
+        } elseif {$late > $::gate_move_threshold} {
+            set moved [move_gate_up $gate]
+            puts [format "round %d: %s %+.3f ns, %s" $round [$gate getName] $late [expr {$moved ? "moved up" : "no room above"}]]
+            # A pin moved by hand leaves the nets' estimated parasitics stale until they are estimated again.
+            if {$moved} { estimate_parasitics -placement }
+            incr changed $moved
         }
     }
     estimate_parasitics -placement

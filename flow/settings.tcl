@@ -102,12 +102,15 @@ set ::cts_cluster_size 8
 set ::cts_cluster_diameter 60
 set ::cts_buffer_distance 100
 # Register leaves are downsized after the tree is built, which saves about a fifth of the tree's power. A leaf keeps
-# its cell where the smaller one would exceed this slew (ns, slow corner) at a clock pin.
+# its cell where the smaller one would exceed the slew (ns, slow corner) at a clock pin or delay its registers by more
+# than cts_leaf_delay (ns).
 set ::cts_leaf_buffer sg13g2_buf_4
 set ::cts_leaf_slew 0.15
+set ::cts_leaf_delay 0.03
 set ::sram_clock_advance 0.30
 set ::clock_gate_master sg13g2_slgcp_1
 set ::gate_balance_tolerance 0.05
+set ::gate_move_threshold 0.07
 set ::gate_delay_cell sg13g2_buf_2
 set ::gate_balance_rounds 4
 
