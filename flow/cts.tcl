@@ -134,9 +134,9 @@ estimate_parasitics -placement
 # Gated branches
 # The tree builder clocks each gate from its own estimate of the subtree below it. On the detailed placement of run 4
 # the cancel unit's 623 registers came out 0.16 ns ahead of the register mean, which alone set the slow-corner skew.
-# With over thirty gates in release 2.0 some subtrees also come out late, by up to 0.2 ns. In each round a gate whose
-# registers average more than gate_balance_tolerance early gets a clock buffer in front of its clock pin, and one that
-# is later than gate_move_threshold moves its clock pin up the tree, to the input net of the buffer that drove it.
+# In each round a gate whose registers average more than gate_balance_tolerance early gets a clock buffer in front of
+# its clock pin. Late gates are left as they are: moving a gate's clock pin up the tree loaded the nets above it with
+# long wires, which made its neighbours late in turn.
 proc gated_registers {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -169,68 +169,21 @@ proc mean_arrival {pins corner} {
     return [expr {$total / [llength $pins] * 1e9}]
 }
 
-# The gate's clock pin climbs to the first net above it that has room for one more load, at most two levels up.
-proc move_gate_up {gate} {
-    set net [[$gate findITerm CLK] getNet]
-    for {set level 0} {$level < 2} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return 0 }
-        set upper [[$driver findITerm A] getNet]
-        set sinks 0
-        foreach iterm [$upper getITerms] {
-            if {[$iterm isInputSignal]} { incr sinks }
-        }
-        if {$sinks < $::cts_cluster_size} break
-        set net $upper
-        set upper ""
-    }
-    if {$upper eq ""} { return 0 }
-
-    # The pin moves with the timer's own edit commands, which keep its graph consistent where odb edits would not. A
-    # buffer left without a load goes, with its net.
-    set own [[$gate findITerm CLK] getNet]
-    set pin [get_pins [$gate getName]/CLK]
-    if {[llength $pin] != 1} { return 0 }
-    disconnect_pin [get_nets [$own getName]] $pin
-    connect_pin [get_nets [$upper getName]] $pin
-    set left 0
-    foreach iterm [$own getITerms] {
-        if {[$iterm isInputSignal]} { incr left }
-    }
-    if {!$left && $level == 0} {
-        set name [$own getName]
-        delete_instance [get_cells [$driver getName]]
-        delete_net [get_nets $name]
-    }
-    return 1
-}
-
 set gates {}
 foreach gate [masters_named $::clock_gate_master] {
     set pins [gated_registers $gate]
     if {[llength $pins]} { lappend gates [list $gate $pins] }
 }
-# The target stays the register mean of the built tree, so that the gates do not chase a mean that their own moves
-# shift. A move up gains about one buffer stage (0.12 ns), so only a gate later than gate_move_threshold moves.
-set target [mean_clock_arrival clk_core slow]
 for {set round 0} {$round < $::gate_balance_rounds} {incr round} {
+    set register_mean [mean_clock_arrival clk_core slow]
     set changed 0
     foreach item $gates {
         lassign $item gate pins
-        set late [expr {[mean_arrival $pins slow] - $target}]
+        set late [expr {[mean_arrival $pins slow] - $register_mean}]
         if {$late < -$::gate_balance_tolerance} {
             insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay
             puts [format "round %d: %s %+.3f ns, buffer added" $round [$gate getName] $late]
             incr changed
-        } elseif {$late > $::gate_move_threshold} {
-            set moved [move_gate_up $gate]
-            puts [format "round %d: %s %+.3f ns, %s" $round [$gate getName] $late [expr {$moved ? "moved up" : "no room above"}]]
-            # A pin moved by hand leaves the nets' estimated parasitics stale until they are estimated again.
-            if {$moved} { estimate_parasitics -placement }
-            incr changed $moved
         }
     }
     estimate_parasitics -placement

@@ -110,7 +110,6 @@ set ::cts_leaf_delay 0.03
 set ::sram_clock_advance 0.30
 set ::clock_gate_master sg13g2_slgcp_1
 set ::gate_balance_tolerance 0.05
-set ::gate_move_threshold 0.07
 set ::gate_delay_cell sg13g2_buf_2
 set ::gate_balance_rounds 4
 
