@@ -14,7 +14,7 @@ Views
 -----
 
 ``make views`` builds every hand-off view from ``final.odb``, the database
-that sign-off signs off, into ``build/rcd_1.1/views/``. The LEF abstract, both
+that sign-off signs off, into ``build/rcd/views/``. The LEF abstract, both
 timing models, the constraints and the pin list are also committed under
 ``views/`` (``make views-commit`` copies them there), and sign-off's rebuilt
 check compares each committed file with a fresh build. Each of these files
@@ -224,6 +224,22 @@ gates are held open by ``scan_en``. In capture mode (``test_mode`` high,
 ``scan_en`` low) ``rst_n`` drives the flops' resets directly. In service
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and ``scan_out``
 has no meaning.
+
+Release 2.0
+-----------
+
+Release 2.0 cuts power at release 1.1's function, outline, pins and clock.
+Its RTL stops the clock of every unit that waits (plan, *Power*), and the
+report queue no longer moves its entries on ``rpt_ready``. The netlist and
+the layout are new, built by the whole flow from synthesis with the same
+floorplan, macro places, pins, supply grid and spare-cell plan.
+
+At the ports nothing changes: every handshake, report and stall is the same
+cycle for cycle, and only ``rpt_data`` while ``rpt_valid`` is low differs,
+where it has no meaning (interface specification, *Flow control*). The top
+must take again the GDS, the netlist, both SPEF files and both Liberty models.
+The LEF abstract, the pin list and the functional SDC are built again and
+compared with release 1.1's files by sign-off's rebuilt check.
 
 Release 1.1
 -----------

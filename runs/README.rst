@@ -49,6 +49,16 @@ T3        (f)       sign-off     +0.163     0.00        +0.032     n/a       0  
 9         71b13a1   B7 ECO       +0.133     0.00        +0.032     n/a       0      n/a          ``run9_release_1_1.rst``
 9         71b13a1   sign-off     +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release_1_1.rst``
 9         ac03d93   release      +0.163     0.00        +0.032     n/a       0      892,405      ``run9_release.txt``
+9         (g)       idle power   n/a        n/a         n/a        n/a       n/a    n/a          ``run9_idle.rst``
+T4        7beed18   placement    +0.029     0.00        n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+T4        7beed18   CTS          -0.09      -6.02       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
+T5        (h)       CTS          -0.10      -2.12       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
+T6        5592250   placement    -0.044     -0.04       n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+T6        (i)       CTS          -0.22      -3.07       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
+T7        (i)       CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+T8        1d6775c   CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+10        1d6775c   CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+T9        f921d3b   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -67,6 +77,18 @@ global placement once T2 had shown the missing routes.
 (f) T3's layout (the ECO of 2b79640) with sign-off's configuration of
 71b13a1; its new-RTL netlist was synthesized before the cancel gate check,
 which adds no logic.
+(g) Run 9's final layout of release 1.1, measured with the idle
+configuration of release 2.0 (``signoff/rcd_idle.toml`` at 9ad6c9e).
+(h) Trials of release 2.0 from the working tree, with the flow's stages
+started by hand on copies, in folders of their own and with placement
+parasitics. T5 is T4's placement with the tree stage that downsizes the
+register leaves and follows every buffer for the SRAM taps (30406d7). T7 is
+T6's placement with ``-balance_levels`` added to the tree builder, stopped
+once its leaves and first rounds matched T6's. T8 stopped when its rounds
+diverged (record). The first start of run 10 was stopped at the tree stage
+for the same reason.
+(i) T6's placement with the tree stage of 5592250's working tree, which
+moved late gates up the tree; its first start stopped on EST-0104.
 
 Cell counts by ``LANES``
 ------------------------

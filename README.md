@@ -163,7 +163,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | Does |
 |---|---|
 | `.ci/run` | the CI: `make ci` |
-| `make ci` | model self-check, the formal proofs and their self-test, the mutant tests, the B7 test on 1.0's CORDIC, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching with the floorplan check, `signoff run --early` on the placed database |
+| `make ci` | model self-check, the formal proofs and their self-test, the mutant tests, the clock gate check from power-up, the B7 test on 1.0's CORDIC, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching with the floorplan check, `signoff run --early` on the placed database |
 | `make bench` | the testbench against the model's cases |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow from `rtl/`, stage by stage, into `build/rcd`. Its last stage is the timing ECO, which repairs the routed layout against its extracted parasitics and writes `final.odb`, `final.def`, `final.v` and `final.spef`. |
 | `make metal-eco ECO_PATCH=FILE` | a metal-only ECO of the final layout in `build/rcd_eco` (`flow/metal_eco.tcl`): the patch's spare gates wired, the touched nets routed again, extraction and GDS, then the floorplan check with the patch's spare gates and `make gds-compare`. New nets must match `ECO_NEW_NETS` (`eco_*` by default). Release 1.1's `flow/eco_b7_patch.tcl` shows the patch format and does not apply to this layout. Not part of `make signoff`. |
@@ -173,16 +173,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make power-units` | power by unit from the sign-off run's power table, in `build/rcd/reports/power_units.rst` |
 | `make idle-power` | `signoff run signoff/rcd_idle.toml --only power`, then the mean power of a frame with one region (`WORKLOAD_REGIONS` is the number of regions in the workload case) in `build/rcd/reports/frame_power.rst` and the idle power by unit in `build/rcd/reports/idle_units.rst` |
 | `make release` | `signoff run --release` on the built layout |
-| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs, the mutant tests, the B7 case on 1.0's CORDIC, each own check on a planted fault, and the base layers of the final GDS against the metal ECO's |
+| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs, the mutant tests (survivor 93 and every clock gate held open), the B7 case on 1.0's CORDIC, each own check on a planted fault, and the base layers of the final GDS against the metal ECO's |
+| `make gate-check` | the clock gate check from power-up in a four-state simulation, quiet there, and firing once its guard against unknown enables is taken out |
+| `make report-proof` | SBY proof that the report queue equals release 1.1's at the ports while `rpt_valid` is high (about ten minutes, outside CI), and its self-test |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 
 `build/` is made by the flow and never committed.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the arithmetic, pipeline, size, floorplan, spare cells and clocking.
+- `doc/plan.rst`: the specification, with the arithmetic, pipeline, size, floorplan, spare cells, clocking and power.
 - `doc/interface.rst`: ports, beats, packets, framing, reports, flow control and reset.
-- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, release 1.1 and errata for the baseband top.
+- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, releases 2.0 and 1.1 and errata for the baseband top.
 - `doc/design_review.rst`: the review of the plan and its fixes.
 - `runs/`: the run table and a record of each run; `views/`: the committed hand-off views.
-- `tests/cases`, `tests/b7`, `tests/formal`, `tests/mutants`, `tests/own_checks`: bench cases, the B7 test, formal proofs, mutant tests, planted faults for our own checks.
+- `tests/cases`, `tests/b7`, `tests/formal`, `tests/mutants`, `tests/gate_check`, `tests/own_checks`: bench cases and the idle case, the B7 test, formal proofs, mutant tests, the gate check from power-up, planted faults for our own checks.
