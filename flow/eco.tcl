@@ -43,11 +43,44 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
+# Clock nets over the kit's fanout limit
+# The tree builder can give a small gated tree a root that drives sixteen buffers (run 10, the report head's tree).
+# The loads beyond the limit move to a second buffer beside the first.
+set clock_split_buffer sg13g2_buf_8
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {[llength $loads] <= $::cts_cluster_size} continue
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $moved] -buffer_name eco_clock_split \
+        -net_name eco_clock_split
+    puts "ECO: [$net getName] drove [llength $loads] loads, [llength $moved] of them now behind a buffer"
+}
+
+# Bank queue clocks
+# The turn-back path from the framing pipeline's products into the bank queues' words is the longest of the block,
+# and it runs from the deep framing tree into the shallow queue trees. The queue gates take delay buffers in front of
+# their clock pins, which moves the capture later. The queues' own outputs only feed the bank ports' A registers
+# through one multiplexer, which keeps ample setup margin.
+set queue_delay_buffers 2
+foreach gate [masters_named $::clock_gate_master] {
+    if {![string match u_ingest.gen_queue* [$gate getName]]} continue
+    for {set added 0} {$added < $queue_delay_buffers} {incr added} {
+        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name eco_queue_delay \
+            -net_name eco_queue_delay
+    }
+}
+
 # Repair against the extracted parasitics
-# Every buffer less is a net less to route again, so the hold margin is smaller than the flow's.
+# Every buffer less is a net less to route again, so the hold margin is smaller than the flow's. Sign-off's extraction
+# read run 10's worst path 0.12 ns slower than this stage's own, so setup is repaired with more margin.
 set hold_margin 0.03
+set setup_margin 0.15
 repair_design -cap_margin $::cap_margin
-repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
