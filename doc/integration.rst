@@ -217,7 +217,7 @@ block, because ingest drops beats until the next start mark.
 Test
 ----
 
-The block has eight scan chains of 633 mux-D flops each, ``scan_in[i]`` to
+The block has eight scan chains of 640 mux-D flops each, ``scan_in[i]`` to
 ``scan_out[i]``. In shift mode (``test_mode``, ``scan_en`` and ``rst_n`` high)
 the chains shift on ``clk`` with ``clk_scan`` at 40 ns (25 MHz), and the clock
 gates are held open by ``scan_en``. In capture mode (``test_mode`` high,

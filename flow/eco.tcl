@@ -45,7 +45,7 @@ global_route -start_incremental
 
 # Clock nets over the kit's fanout limit
 # The tree builder can give a small gated tree a root that drives sixteen buffers (run 10, the report head's tree).
-# The loads beyond the limit move to a second buffer beside the first.
+# The loads go behind new buffers in groups of the limit, which the net then drives.
 set clock_split_buffer sg13g2_buf_8
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -54,10 +54,12 @@ foreach net [$block getNets] {
         if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     }
     if {[llength $loads] <= $::cts_cluster_size} continue
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $moved] -buffer_name eco_clock_split \
-        -net_name eco_clock_split
-    puts "ECO: [$net getName] drove [llength $loads] loads, [llength $moved] of them now behind a buffer"
+    for {set first 0} {$first < [llength $loads]} {incr first $::cts_cluster_size} {
+        set group [lrange $loads $first [expr {$first + $::cts_cluster_size - 1}]]
+        insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $group] -buffer_name eco_clock_split \
+            -net_name eco_clock_split
+    }
+    puts "ECO: [$net getName] drove [llength $loads] loads, now in groups of $::cts_cluster_size behind new buffers"
 }
 
 # Bank queue clocks
