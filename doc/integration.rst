@@ -274,31 +274,29 @@ Known errata
 Table of figures
 ----------------
 
-All figures are from run 9, the clean sign-off run at commit 71b13a1, whose
-layout is that of release 1.1. Release 1.0's figures are in the same table
-at 1.0's commit (4b374c9), from run 7.
+All figures are from run 10, the sign-off run of release 2.0 (layout of
+d40634d, views committed at 7d62bad). Release 1.1's figures are in the same
+table at 1.1's commit (ac03d93), from run 9.
 
 ==================================  ===============================================  =========================
 Figure                              Value                                            Source
 ==================================  ===============================================  =========================
 Die                                 2039.04 x 1576.26 um                             sign-off ``placement``
-Placed cells, macros                62,318 cells (540 spare, 37 of them wired by     sign-off ``size``
-                                    the B7 patch), five SRAM macros
-Static IR drop, VDD                 0.048% (0.576 mV), limit 3%                      sign-off ``ir``
-Static IR drop, VSS                 0.043% (0.511 mV), limit 3%                      sign-off ``ir``
-Power on the workload               58.6 mW at typ_1p20V_25C                         sign-off ``power``
-Clock insertion, slow               1.401 to 1.746 ns, mean 1.620 ns                 ``scripts/clock_report.tcl``
-Register skew, slow                 0.345 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
-Clock insertion, fast               0.608 to 0.763 ns, mean 0.705 ns                 ``scripts/clock_report.tcl``
-Register skew, fast                 0.154 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
-Worst setup slack                   +0.163 ns, slow corner                           sign-off ``slack``
-Worst hold slack                    +0.032 ns, fast corner                           sign-off ``slack``
-Hold slack at the ports, fast       +0.061 ns (scan_in[7]), +0.094 ns                ``make check-liberty``
-                                    (tone_data[62])
-Model against block, slow           setup +0.6 ps (rpt_data[13]), hold -0.6 ps       ``make check-liberty``
-                                    (rpt_data[44]), rst_n setup +108.1 ps (not
-                                    compared)
-Model against block, fast           setup +0.6 ps (rpt_data[32]), hold -0.4 ps       ``make check-liberty``
-                                    (rpt_data[11]), rst_n setup +199.6 ps (not
-                                    compared)
+Placed cells, macros                60,246 cells (540 spare, none wired), five    sign-off ``size``
+                                    SRAM macros
+Static IR drop                      0.042% (VDD), 0.044% (VSS), limit 3%            sign-off ``ir``
+Power on the workload               40.21 mW at typ_1p20V_25C                         sign-off ``power``
+Power idle, between regions         5.62 mW at typ_1p20V_25C                         ``make idle-power``
+Clock insertion, slow               1.668 to 2.158 ns, mean 1.953 ns                 ``scripts/clock_report.tcl``
+Register skew, slow                 0.491 ns (plan's target 0.40 ns, missed)         ``scripts/clock_report.tcl``
+Clock insertion, fast               0.724 to 0.944 ns, mean 0.851 ns                 ``scripts/clock_report.tcl``
+Register skew, fast                 0.220 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
+SRAM clocks against the register    0.30 to 0.85 ns early at slow, 0.13 to 0.37 ns   ``scripts/clock_report.tcl``
+mean                                early at fast
+Worst setup slack                   +0.146 ns, slow corner                           sign-off ``slack``
+Worst hold slack                    +0.033 ns, fast corner                           sign-off ``slack``
+Model against block, slow           setup +0.7 ps (rpt_data[36]), hold -0.6 ps       ``make check-liberty``
+                                    (rpt_valid)
+Model against block, fast           setup +0.8 ps (rpt_valid), hold -0.7 ps          ``make check-liberty``
+                                    (tone_ready)
 ==================================  ===============================================  =========================

@@ -569,6 +569,16 @@ queue has its own gate because the queues sit at their banks, in the four
 corners. Behind one gate with the framing pipeline they made a tree that
 spanned the core and came out up to 0.43 ns late (design review, C3).
 
+Measured in release 2.0 (run 10, the same power check on the new layout):
+the workload draws 40.21 mW, 31% below 1.1, against the
+expected 42 mW, and idle power is 5.62 mW, 83% below 1.1's 32.49 mW,
+against the expected 11 mW. The frame figure falls from 33.39 mW to
+6.81 mW. The clock buffers draw 9.53 mW on the workload and 2.24 mW
+idle (1.1: 18.21 and 14.07), ingest and the slots 1.66 and 0.86 mW (7.77 and
+8.02). The savings beat the estimate, which took 6.9 uW for each stopped
+register and left out the smaller tree leaves. We did not break the
+difference down further. The tables by unit are in the run record.
+
 Left alone:
 
 * The lanes, cancel and the CORDIC were gated already. What the lanes draw is
@@ -662,15 +672,16 @@ Known weaknesses
   model finds 29 of 32 placed users, and a residue code wins the fourth place
   in three regions. Both figures are the specified arithmetic, which the RTL
   matches bit for bit.
-* Seven of the mutants in sign-off's draw survive the bench. Five of them,
-  and a lost reset from an earlier draw, are proved with SBY to change no
-  output (*Formal proofs*). Mutant 95 does change an output, on a seed-0
+* Seven of the mutants in sign-off's draw of release 2.0's RTL survive the
+  bench. Six of them (2, 8, 25, 94, 96 and 99) are proved with SBY to change
+  no output (``tests/formal``). Mutant 93 does change an output, on a seed-0
   region that sign-off's mutant simulation cannot run (its Verilator build of
   the read_slang netlist loses the control unit's code list), so an own test
-  kills it on the RTL (*Mutant tests on the RTL*). The proof for mutant 15, the
-  cancel unit's clock gate held open, is undecided. Since release 1.1 an
-  assertion beside that gate catches it in the same own test, but sign-off's
-  mutant simulation keeps no assertion and still lists it as a survivor.
+  kills it on the RTL (``tests/mutants``). Ten of the 24 clock gates
+  that release 2.0 adds are transparent: held open, they change no output,
+  and only the check in ``rcd_clock_gate`` sees it, in the own mutant test.
+  None of them is in the present draw, and sign-off's mutant simulation keeps
+  no assertion, so one drawn later would survive there.
 * The RTL's assertions are enabled once the synchronized reset is released, not
   once a reset has been seen. An RTL simulation that starts from random state
   without any reset can fire them falsely. The sign-off's RTL runs start from

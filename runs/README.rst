@@ -59,6 +59,16 @@ T7        (i)       CTS          stopped    n/a         n/a        n/a       n/a
 T8        1d6775c   CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
 10        1d6775c   CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
 T9        f921d3b   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
+10        f921d3b   placement    -0.044     -0.04       n/a        n/a       n/a    n/a          ``run10_release_2_0.rst``
+10        f921d3b   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run10_release_2_0.rst``
+10        f921d3b   global rt    -0.57      -32.24      +0.100     0         n/a    n/a          ``run10_release_2_0.rst``
+10        f921d3b   final        +0.079     0.00        -0.053     n/a       0      n/a          ``run10_release_2_0.rst``
+10        f921d3b   ECO          +0.067     0.00        +0.042     n/a       0      n/a          ``run10_release_2_0.rst``
+10        (j)       sign-off     -0.067     n/a         +0.033     n/a       n/a    n/a          ``run10_signoff.txt``
+10        53fad3c   sign-off     +0.147     0.00        +0.033     n/a       n/a    n/a          ``run10_signoff.txt``
+10        d40634d   ECO          +0.074     0.00        +0.035     n/a       0      n/a          ``run10_release_2_0.rst``
+10        d40634d   sign-off     +0.146     0.00        +0.033     n/a       0      878,986      ``run10_signoff.txt``
+10        7d62bad   release      RELEASE_WNS
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -89,6 +99,10 @@ diverged (record). The first start of run 10 was stopped at the tree stage
 for the same reason.
 (i) T6's placement with the tree stage of 5592250's working tree, which
 moved late gates up the tree; its first start stopped on EST-0104.
+(j) Run 10's first sign-off, on the layout of f921d3b, with the clone at
+4ceba1f. It failed setup and electrical and was stopped during drc; the
+second (53fad3c) passed setup and hold, failed electrical and was stopped
+during drc. Both are recorded in ``run10_release_2_0.rst``.
 
 Cell counts by ``LANES``
 ------------------------

@@ -8,80 +8,97 @@ reports each user's code, timing and energy to the MAC. It is hardened flat on
 IHP SG13G2 at 120 MHz with four two-port tone banks and one single-port metric
 store, and goes to the baseband top as a hard block with its views.
 
-![Routed layout of release 1.1 from run 9](runs/run9_final.png)
+![Routed layout of release 2.0 from run 10](runs/run10_final.png)
 
-The picture is release 1.1's signed layout from run 9: the four tone banks in
-the corners, the metric store on the west edge, the 153 pins centred on the
-south edge and the 54 spare-cell clusters (magenta). The wires of the B7 patch
-are cyan, and the 37 spare gates that it wires are white.
+The picture is release 2.0's layout from run 10: the four tone banks in the
+corners, the metric store on the west edge, the 153 pins centred on the
+south edge and the 54 spare-cell clusters (magenta).
 
 ## Targets and results
 
-Every figure is from run 9: one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder in a fresh clone at commit 71b13a1. It builds release
-1.0's layout from committed files, applies release 1.1's metal-only ECO to it,
-and signs off 1.1. Sign-off is the machine's `signoff run signoff/rcd.toml`,
-in full.
+Every figure is from run 10, one `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder in a fresh clone (the clone moved three times while it ran, see *What is closed and what is open*). Sign-off is the
+machine's `signoff run signoff/rcd.toml`, in full. Release 1.1's figures are
+from run 9.
 
-| Target | Specification | Run 9 (release 1.1) | Source |
-|---|---|---|---|
-| Four-user region | within 24,000 cycles | 18,033 cycles | bench `test=workload` |
-| Bench runs against the model | all pass | 12 of 12, on RTL and both netlists | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90% each | 100% and 98.3% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | 86.7% and 85%; mutants 95 and 15 also killed by our own test | sign-off `mutants` |
-| clk_core 120 MHz setup, slow corner with OCV | slack >= 0 | +0.163 ns | sign-off `slack`, all modes |
-| Hold, slow and fast corners | slack >= 0 | +0.032 ns | sign-off `slack`, all modes |
-| Port budgets, tone 3.3 ns and report 4.2 ns | met | met, port registers within 0.25 ns of the mean | sign-off `sdc`, `clocks` |
-| Slew, capacitance, fanout, port buffers | within limits | met | sign-off `electrical` |
-| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 1.401 to 1.746 ns at slow, skew 0.345 ns at slow and 0.154 ns at fast (unchanged from 1.0) | own clock report |
-| Outline, fixed at RTL freeze | die at most 3,215,000 um2, 1.3:1, south edge long | die 2039.04 x 1576.26 um (3,214,057 um2) | sign-off `goals` |
-| Starting utilization | 46% | 46.0% (49.2% routed) | floorplan check, sign-off `placement` |
-| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 62,318 placed cells, 52,636 logic cells in the new RTL's synthesis, 540 spare cells (37 wired by the B7 patch) | sign-off `size`, `runs/run9_unit_size.rst` |
-| Pins | south edge, stated order, 2 um pitch | all 153 pass | floorplan check |
-| Signals on Metal2 to Metal5, no TopMetal2 | yes | yes | floorplan check, sign-off `routing` |
-| Static IR drop | within 3% per rail | 0.048% (VDD) and 0.043% (VSS) at 58.6 mW, fed at assumed TopMetal2 crossings | sign-off `power`, `ir` |
-| DRC and LVS | clean | clean, the kit's extra rules included | sign-off `drc`, `lvs` |
-| Scan | eight balanced chains | 8 x 633, all shift in the final netlist | own scan shift check |
-| Metal-only change of 1.0 | no cell added, removed, resized or moved; base masks unchanged | 0 cells added, removed, resized or moved; 101 nets routed again (90 touched, 11 moved by the router); 14 layers below Metal1 and from TopVia1 up identical to 1.0's GDS | sign-off `frozen`, own GDS base-layer compare |
-| Hand-off views | committed, equal to a fresh build | 5 of 5 equal; LEF, pin list and SDC unchanged from 1.0 | sign-off `rebuilt`, `make check-liberty` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | `runs/run9_signoff.txt` |
+| Target | Specification | Run 10 (release 2.0) | Run 9 (release 1.1) | Source |
+|---|---|---|---|---|
+| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
+| Bench runs against the model | all pass, testbench locked | 12 of 12, on RTL and both netlists | 12 of 12 | sign-off `lock`, `bench`, `gatesim` |
+| Line and branch coverage | 90% each | 100% and 98.3% | 100% and 98.3% | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | 90% and 80%; survivors 2, 8, 25, 94, 96 and 99 proved, 93 killed by our own test | 86.7% and 85% | sign-off `mutants`, `make formal`, `make mutant-tests` |
+| Workload power, typical corner | at most 52.7 mW (10% below 1.1) | 40.21 mW (31% below) | 58.55 mW | sign-off `power`, `goals` |
+| Idle power, typical corner | at least 50% below 1.1 | 5.62 mW (83% below) | 32.49 mW | `make idle-power` (sign-off `power` on the idle case) |
+| Frame figure, 5 ms with one four-user region | given for 1.1 and 2.0 | 6.81 mW (80% below) | 33.39 mW | `scripts/frame_power.py` |
+| clk_core 120 MHz setup, slow corner with OCV | slack >= 0, no worse than 1.1 | +0.146 ns (turn-back path into a bank queue) | +0.163 ns (`rpt_ready` path) | sign-off `slack`, all modes |
+| Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.033 ns | +0.032 ns | sign-off `slack`, all modes |
+| Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
+| Slew, capacitance, fanout, port buffers | within limits | met | met | sign-off `electrical` |
+| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 1.668 to 2.158 ns at slow; skew **0.491 ns at slow (missed)**, 0.220 ns at fast | 1.401 to 1.746 ns; 0.345 and 0.154 ns | own clock report |
+| Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
+| Starting utilization | 46%, within a point | 45.4% (48.8%) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
+| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,246 placed cells, 50,117 logic cells,, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
+| Pins | south edge, stated order, 2 um pitch | all 153 pass; LEF and pin list byte-identical to 1.1's | all 153 | floorplan check |
+| Signals on Metal2 to Metal5, no TopMetal2 | yes | yes | yes | floorplan check, sign-off `routing` |
+| Static IR drop | within 3% per rail | 0.042% (VDD) and 0.044% (VSS) at 40.2 mW, fed at assumed TopMetal2 crossings | 0.048% and 0.043% at 58.6 mW | sign-off `power`, `ir` |
+| DRC and LVS | clean, the kit's extra rules included | clean, the kit's 862 rules in KLayout | clean | sign-off `drc`, `lvs` |
+| Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `runs/run10_signoff.txt` |
+
+## Release 2.0
+
+Release 2.0 cuts power at release 1.1's function, outline, pins, clock and
+locked limits, with a new netlist and layout built by the whole flow from
+synthesis (plan, *Power*; record `runs/run10_release_2_0.rst`).
+
+What changed:
+
+- Clock gates. Release 1.1 gated only the lanes, cancel and the CORDIC.
+  Release 2.0 adds 24 gates (`rcd_clock_gate`, test enable `scan_en`): ingest's
+  two skid entries, its configuration, its framing pipeline and each bank
+  queue, each slot's configuration, each bank port, the sweep's seed chain
+  and holding registers, the broadcast copies, peak search, the metric store,
+  and the report queue's head and entries. Each enable is the OR of its
+  registers' load conditions, and a check in the wrapper fires on any gated
+  edge with the enable low.
+- The report queue. The `rpt_data` register is still the head, and the other
+  three entries are a circular buffer, so `rpt_ready` no longer moves every
+  entry. It was 1.0's and 1.1's worst setup path. At the ports nothing changes
+  except `rpt_data` while `rpt_valid` is low, where it has no meaning
+  (interface specification, *Flow control*); SBY proves the queue equal to
+  1.1's otherwise (`tests/formal/report_queue.sh`).
+- The clock tree. Register leaves are downsized to sg13g2_buf_4 where that
+  delays them by at most 0.03 ns, the SRAM clock taps follow every buffer of
+  the tree, and early gates get delay buffers in rounds. The timing ECO stage
+  splits clock nets over the fanout limit, delays the four bank queue gates
+  by two buffers, and repairs setup with 0.15 ns of margin.
+- The metal-only ECO flow of 1.1 is a target of its own, `make metal-eco`
+  (`flow/metal_eco.tcl`), outside `make signoff`; 1.1's B7 fix is in the RTL.
+
+What the top takes again: the GDS, the netlist, both SPEF files and both
+Liberty models. The LEF abstract and the pin list are byte-identical to
+1.1's. The functional SDC view differs from 1.1's only in its reference
+register, the register nearest the mean clock arrival of the new tree
+(integration notes, *Release 2.0*).
+
+RTL freeze: commit 5592250 (plan, *Floorplan*). The ECO and tree changes
+after it are flow changes only.
+
+Release 2.0 is commit 7d62bad: the flow of d40634d with run 10's views
+committed and named under `[[rebuilt]]`. It is signed off by sign-off's
+command, but not in full by our own checks: the plan's register skew target
+is missed (below).
 
 ## Release 1.1
 
-Release 1.1 is commit ac03d93: run 9's flow (71b13a1) with nothing
-that the flow reads changed. `make release` at that commit, on run 9's
-layout, ended in SIGNOFF PASS with 32 checks passed, the committed views equal to the rebuilt ones and the figures within 2% of the recorded ones. The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells, so those stand on run 9's whole sign-off run, which ran them (`runs/run9_release.txt`).
-
-What changed: review B7. A reported code whose slope sums add up to zero
-(V = 0) now gets timing word 0, where 1.0 gave 18182 (about -284 samples).
-The RTL change is one line in `rcd_cordic` that clears the word when x is zero
-after vectoring, which happens exactly when V is zero (plan, *Timing word*; an
-SBY proof against 1.0's unit in `tests/formal`). In the layout it is a
-metal-only ECO on 1.0's routed database: 37 of 1.0's spare gates form a
-six-level OR of x's 36 bits and gate the report's timing enable, three
-existing pins move to the new enable, and the touched nets are routed again on
-Metal1 to Metal5 (plan, *Spare cells*; `flow/eco_b7.tcl`, which applies the
-generated `flow/eco_b7_patch.tcl`). No spare flop is used. The bench case
-`zero_slope` fails on 1.0's RTL with 18182 against 0 (`tests/b7`) and passes
-on 1.1's RTL and both of its netlists. The RTL also gains an assertion beside
-the cancel unit's clock gate, which adds no logic (see mutant 15 below).
-
-What the top takes again: the GDS, the netlist, both SPEF files and both
-Liberty models. The LEF abstract, the pin list and the functional SDC are the
-same files as in 1.0, and the models moved by at most 7.6 ps (integration
-notes, *Release 1.1*).
-
-What is unchanged: every cell and its place, the fill, the clock tree, the
-pins, the outline, the supply grid and every layer below Metal1 and from
-TopVia1 up. Sign-off's `frozen` check against 1.0's final database and our
-own GDS compare against 1.0's GDS show it, so 1.0's base masks serve 1.1.
-
-A clean checkout of main builds both layouts: `build/rcd` is 1.0's, from
-`rtl/` with 1.0's copies of the two changed files in `rtl_1.0/` (checked
-against 1.0's checksums, and byte-identical to run 7's stages), and
-`build/rcd_1.1` is 1.1's, with the new RTL's synthesis for equivalence.
+Release 1.1 is commit ac03d93: review B7's fix (timing word 0 when the slope
+sums add up to zero) as a metal-only ECO of release 1.0, signed off by run 9
+(SIGNOFF PASS, 31 checks) and by `make release` at that commit (32 checks,
+`runs/run9_release.txt`, `runs/run9_release_1_1.rst`). To rebuild it, with
+the tools below on the PATH:
 
 ```
+git checkout ac03d93
 make signoff      # 1.0's layout, 1.1's ECO, views, sign-off and our own checks (about two and a half hours on 8 threads)
 make release      # sign-off's release bars on the same layout
 ```
@@ -110,48 +127,58 @@ fixed thread count (`THREADS`, 8 by default).
 
 ## What is closed and what is open
 
-Closed: one `make signoff` from an empty build folder at one commit (run 9,
-71b13a1) ended in SIGNOFF PASS, 31 passed, with `frozen` passing against 1.0's final
-database, and every own check passed in the same run: the floorplan check on
-the routed layout (pins, macros, halos, scan chains, routing layers, supplies,
-constraints, and the spare cells' count, mix, ties, spread and the patch's
-wiring), the GDS base-layer compare against 1.0, the Liberty model check, the
-clock report, the cells by unit, a scan shift through all eight chains of the
-final netlist, a four-state start-up run, the mutant tests with the seed-0
-case on 1.1's final netlist, and the planted-fault self-test, where each own
-check fails on its fault. `signoff/pending` is empty. `.ci/run` passed at commit db57076 in 18 minutes with an empty HOME, on this machine; it runs the bench with `zero_slope` and the B7 test. The commits after it change records and documents only.
+Release 2.0's sign-off: run 10 (record `runs/run10_release_2_0.rst`) is one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
+clone. It started at f921d3b, and its clone was moved three times while it
+ran: to 4ceba1f during routing (sign-off configuration only), to 53fad3c after
+the first sign-off failed on two items (a clock net with 16 loads, and setup
+by 0.067 ns on the turn-back path), and to d40634d after the second still
+failed the first of them (9 loads after the split). Each time only the stages
+whose inputs changed ran again, so every stage before the timing ECO is that
+of f921d3b, and the ECO, the GDS, the views and the sign-off are d40634d's.
+No flow input differs between the commits except `flow/eco.tcl`. It ended in `SIGNOFF PASS rcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (`runs/run10_signoff.txt`).
 
-Review B7 is fixed in release 1.1 (above). The surviving mutants of sign-off's
-draw are closed: the draw of 1.1's RTL numbers them 3, 15, 20, 27, 95, 97 and
-101. Five of them are proved with SBY to change no output under any inputs
-(`tests/formal`, `make formal`, named there by 1.0's draw as 2, 20, 27, 97
-and 101, with a self-test in which each proof is refuted on a bad input;
-mutant 30 of 1.0's draw is proved too and is not in this draw).
-Mutant 95 changes an output on a seed-0 region, and mutant 15 (the cancel
-unit's clock gate held open) is caught by the new assertion beside that gate;
-an own test kills both on the RTL (`tests/mutants`, `make mutant-tests`). The
-same test runs the seed-0 region on 1.1's final netlist, where user 1 (V = 0)
-reports timing word 0. Neither mutant can be killed inside sign-off's mutant
-simulation: it runs Verilator on the netlist that Yosys's read_slang writes,
-which loses the control unit's list of reported codes on the seed-0 region
-(`tests/mutants/verilator_slang` reproduces it) and keeps no assertion.
+Closed by it and by our own checks: RUN10_OWN
+
+Release: RELEASE_STATE
+
+CI: `.ci/run` passed at f921d3b in 1,167 s (19.5 minutes on 4 threads) with
+an empty HOME on this machine. The commits after it change the timing ECO
+stage, which CI does not run, the sign-off configuration's `[[rebuilt]]`
+entries, the committed views and documents.
 
 Open:
 
+- Register skew. The plan's 0.40 ns is missed at the slow corner: 0.491 ns,
+  against 0.345 ns in 1.1 (fast: 0.220 ns). The cancel unit's gated tree
+  ends 0.12 to 0.29 ns before the register mean, and the small trees of the
+  report head (behind the ECO's split) and of the slots 0.19 to 0.21 ns after
+  it. Setup and hold pass in every mode and corner. Three schemes of gate
+  balancing were tried (record, *The clock tree*); the next step is to balance
+  each gated tree against its own registers' spread and to move the early
+  cancel tree later by more than one buffer. Listed in `signoff/pending`.
+- Setup slack is +0.146 ns, 0.017 ns below 1.1's +0.163 ns. The worst path is
+  now the turn-back path from the framing pipeline's products into a bank
+  queue's words, which crosses from a deep gated tree into a shallow one; the
+  ECO delays the queue gates by two buffers for it. The old worst path, from
+  `rpt_ready` into the report queue, has over 1.7 ns at the typical corner.
+- The gate report's shift-mode hold part reads -0.049 ns at
+  `u_bank_0.port_a_data[1]/SCD` with one nominal extraction for both corners,
+  while sign-off's shift-mode hold passes at every corner; not reconciled.
+- Ten of the 24 new gates are transparent: held open, they change no output,
+  and only the check in `rcd_clock_gate` sees them, in our own mutant test.
+  Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
+  would be a survivor; none is in the present draw.
 - The timing estimate is poor with two users, and the workload finds 29 of
   32 placed users. Both follow from the specified arithmetic (plan, *Known
   weaknesses*).
-- Mutant 15 has no proof: k-induction did not finish in 600 s and abc pdr
-  proved 30 of its 49 properties in 1,260 s. It is killed only by our own
-  test through the assertion.
-- Setup slack is +0.163 ns, as in 1.0, against run 5's +0.246 ns. The worst path is the `rpt_ready` input into the report queue, whose ready fans out to every entry. A circular queue with a read pointer, or a registered ready with a skid buffer, would cut it in a later RTL revision (`runs/run9_release_1_1.rst`); this ECO leaves it as it is.
-- The ECO's router moved 11 nets that the patch does not touch, to clear
-  conflicts with the new wires, on Metal1 to Metal5 only. Holding them (as
-  special nets in a scratch routing session) was not tried.
 - The Liberty models leave out the shift and capture modes and the `rst_n`
   bound, which the top takes from the SDC and the netlist views (integration
   notes, *Timing models*).
 - The stricter copy of the kit's antenna deck (for the top's GDS) was not run.
+- The metal-only ECO flow (`make metal-eco`) was replayed with 1.1's patch on
+  1.0's layout and gave 1.1's netlist and DEF byte for byte, but no patch for
+  2.0's layout exists, so it has not run on 2.0.
 
 ## Using it
 
