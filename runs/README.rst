@@ -68,7 +68,7 @@ T9        f921d3b   CTS          -0.21      -3.54       +0.100     n/a       n/a
 10        53fad3c   sign-off     +0.147     0.00        +0.033     n/a       n/a    n/a          ``run10_signoff.txt``
 10        d40634d   ECO          +0.074     0.00        +0.035     n/a       0      n/a          ``run10_release_2_0.rst``
 10        d40634d   sign-off     +0.146     0.00        +0.033     n/a       0      878,986      ``run10_signoff.txt``
-10        7d62bad   release      RELEASE_WNS
+10        7d62bad   release      +0.146     0.00        +0.033     n/a       0      878,986      ``run10_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

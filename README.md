@@ -87,7 +87,12 @@ after it are flow changes only.
 Release 2.0 is commit 7d62bad: the flow of d40634d with run 10's views
 committed and named under `[[rebuilt]]`. It is signed off by sign-off's
 command, but not in full by our own checks: the plan's register skew target
-is missed (below).
+is missed (below). To rebuild it, with the tools below on the PATH:
+
+```
+make signoff      # synthesis to GDS, views, sign-off and our own checks (about three hours on 8 threads)
+make release      # sign-off's release bars on the same layout
+```
 
 ## Release 1.1
 
@@ -138,9 +143,16 @@ whose inputs changed ran again, so every stage before the timing ECO is that
 of f921d3b, and the ECO, the GDS, the views and the sign-off are d40634d's.
 No flow input differs between the commits except `flow/eco.tcl`. It ended in `SIGNOFF PASS rcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (`runs/run10_signoff.txt`).
 
-Closed by it and by our own checks: RUN10_OWN
+Our own checks in the same `make signoff`: the floorplan check on the routed
+layout (pins, macros, halos, 8 x 640 scan chains, layers, supplies, the 540
+spare cells with none wired), the Liberty model check (within 0.8 ps of the
+block), the cells by unit, the scan shift through all eight chains of the
+final netlist, the four-state start-up and the mutant tests (survivor 93, the
+24 held-open gates, the seed-0 case on the final netlist) passed; the power
+tables and the idle power and frame figure were written; and the planted-fault self-test caught every fault (0 cases failed). `make signoff` ended with status 2 because of the two failing own checks.
+The clock report and the gate report failed on the register skew (below).
 
-Release: RELEASE_STATE
+Release: `make release` at 7d62bad on run 10's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run10_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 10's third sign-off ran all 862 rules.
 
 CI: `.ci/run` passed at f921d3b in 1,167 s (19.5 minutes on 4 threads) with
 an empty HOME on this machine. The commits after it change the timing ECO
