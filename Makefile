@@ -50,7 +50,7 @@ $(1)/stamps/$(2): FORCE
 	@sha256sum $(3) > $$@.new && if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON) \
-	$(if $(filter eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py))))
+	$(if $(filter eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py flow/clock_balance.tcl))))
 $(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk $(wildcard flow/*.ys)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))
@@ -273,8 +273,10 @@ clock-report: $(BUILD)/final.odb
 gate-report: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	CHECK_STAGE=final $(OPENROAD) scripts/gate_report.tcl 2>&1 | tee $(BUILD)/logs/gate_report.log
-	CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc $(OPENROAD) scripts/gate_report.tcl 2>&1 \
-		| tee $(BUILD)/logs/gate_report_shift.log
+	CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc GATE_CORNER=slow $(OPENROAD) scripts/gate_report.tcl 2>&1 \
+		| tee $(BUILD)/logs/gate_report_shift_slow.log
+	CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc GATE_CORNER=fast $(OPENROAD) scripts/gate_report.tcl 2>&1 \
+		| tee $(BUILD)/logs/gate_report_shift_fast.log
 
 # Power by unit, from the power table of the sign-off run
 power-units:

@@ -57,10 +57,14 @@ foreach net [$block getNets] {
     for {set first 0} {$first < [llength $loads]} {incr first $::cts_cluster_size} {
         set group [lrange $loads $first [expr {$first + $::cts_cluster_size - 1}]]
         insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $group] -buffer_name eco_clock_split \
-            -net_name eco_clock_split
+            -net_name eco_clock_split_net
     }
     puts "ECO: [$net getName] drove [llength $loads] loads, now in groups of $::cts_cluster_size behind new buffers"
 }
+
+# Register skew, against the extracted parasitics: early registers on mixed nets get leaf buffers, surplus delay
+# buffers above late registers come out. It runs ahead of the bank queues' delay, which is useful skew on purpose.
+source flow/clock_balance.tcl
 
 # Bank queue clocks
 # The turn-back path from the framing pipeline's products into the bank queues' words is the longest of the block,
@@ -72,9 +76,11 @@ foreach gate [masters_named $::clock_gate_master] {
     if {![string match u_ingest.gen_queue* [$gate getName]]} continue
     for {set added 0} {$added < $queue_delay_buffers} {incr added} {
         insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name eco_queue_delay \
-            -net_name eco_queue_delay
+            -net_name eco_queue_delay_net
     }
 }
+
+clock_skew_line "with the bank queues' delay"
 
 # Repair against the extracted parasitics
 # Every buffer less is a net less to route again, so the hold margin is smaller than the flow's. Sign-off's extraction
@@ -88,6 +94,7 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+clock_skew_line "after repair"
 
 # Stale wires go, so that the router takes those nets afresh.
 set touched 0

@@ -1,23 +1,58 @@
 # Clock gates of the routed rcd block: registers, enable setup, subtree skew and scan-shift hold of each gate
-# Run it once with the flow's SDC and once with FLOW_SDC=constraints/shift.sdc, which gives the hold part.
+# Run it once with the flow's SDC, and once a corner with FLOW_SDC=constraints/shift.sdc and GATE_CORNER=slow or fast,
+# which gives the hold part.
 source flow/common.tcl
+source flow/spef.tcl
 set shift [string match *shift.sdc $::flow_sdc]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.40}]
-load_stage $stage 1
 
-# Parasitics from the routed wires, else from placement
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-    puts "parasitics extracted from the routed wires of $stage"
+if {$shift} {
+    # Hold is judged as sign-off judges it: one corner in the session, with that corner's parasitics. With both corners
+    # loaded and one nominal extraction, run 10's worst gated register read -0.049 ns where sign-off read it passing.
+    if {![info exists ::env(GATE_CORNER)] || $::env(GATE_CORNER) ni {slow fast}} {
+        puts "FAIL   gate_report            the shift part needs GATE_CORNER=slow or fast"
+        exit 1
+    }
+    set corner $::env(GATE_CORNER)
+    lassign [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner] cell_suffix sram_suffix
+    read_lef $::platform_dir/lef/sg13g2_tech.lef
+    read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $::sram_dir/lef/$::bank_master.lef
+    read_lef $::sram_dir/lef/$::metric_master.lef
+    read_liberty $::platform_dir/lib/sg13g2_stdcell_${corner}_${cell_suffix}.lib
+    read_liberty $::sram_dir/lib/${::bank_master}_${corner}_${sram_suffix}.lib
+    read_liberty $::sram_dir/lib/${::metric_master}_${corner}_${sram_suffix}.lib
+    read_db $::build_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_sdc $::flow_sdc
+    set_propagated_clock [all_clocks]
+    set nominal $::build_dir/$stage.spef
+    if {![file exists $nominal]} {
+        puts "FAIL   gate_report            no parasitics $nominal"
+        exit 1
+    }
+    set parasitics $::build_dir/gate_report_$corner.spef
+    write_corner_spef $nominal $parasitics $corner
+    read_spef $parasitics
+    file delete $parasitics
+    puts "parasitics of $stage scaled to the $corner corner"
 } else {
-    estimate_parasitics -placement
-    puts "parasitics estimated from the placement of $stage (not routed)"
+    load_stage $stage 1
+
+    # Parasitics from the routed wires, else from placement
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { set routed 1; break }
+    }
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+        puts "parasitics extracted from the routed wires of $stage"
+    } else {
+        estimate_parasitics -placement
+        puts "parasitics estimated from the placement of $stage (not routed)"
+    }
 }
 set failures 0
 
@@ -71,7 +106,8 @@ if {$shift} {
         puts "FAIL   gate_report            no hold check on a gated register in shift mode"
         exit 1
     }
-    puts [format "%-6s shift hold of the gated registers, worst %.3f ns at %s" [expr {$worst >= 0 ? "PASS" : "FAIL"}] $worst $worst_name]
+    puts [format "%-6s shift hold of the gated registers at %s, worst %.3f ns at %s" [expr {$worst >= 0 ? "PASS" : "FAIL"}] \
+        $corner $worst $worst_name]
     exit [expr {$worst < 0 ? 1 : 0}]
 }
 

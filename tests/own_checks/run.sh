@@ -109,6 +109,21 @@ else
     generator_failed gate_report.tcl "$fault" "$case_dir/generate.log"
 fi
 
+# Gate report's shift-hold part, one corner, on a routed database with delay cells before one gated register's clock
+fault="four delay cells before u_cancel.product[22] CLK (fast)"
+case_dir=$work/gate_hold
+mkdir -p "$case_dir"
+if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
+        openroad_run $here/gate_hold_delay.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ] \
+        && cp "$input/final.spef" "$case_dir/final.spef"; then
+    FLOW_BUILD=$case_dir CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc GATE_CORNER=fast \
+        openroad_run scripts/gate_report.tcl > "$case_dir/check.log" 2>&1
+    verdict gate_report.tcl "$fault" '^FAIL +shift hold of the gated registers at fast' \
+        '^(PASS|FAIL) +shift hold of the gated registers at fast' $? "$case_dir/check.log"
+else
+    generator_failed gate_report.tcl "$fault" "$case_dir/generate.log"
+fi
+
 # Scan shift on a netlist with two SCD nets swapped
 fault="SCD of two neighbouring flops swapped"
 case_dir=$work/scan_shift
@@ -196,6 +211,12 @@ if [ "$with_good" -eq 1 ]; then
     verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast) ' $? "$work/clock/good.log"
     FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/gate_report.tcl > "$work/gate/good.log" 2>&1
     verdict gate_report.tcl "good input final.odb" pass '^(PASS|FAIL) +(slow|fast) register skew' $? "$work/gate/good.log"
+    for corner in slow fast; do
+        FLOW_BUILD=$input CHECK_STAGE=final FLOW_SDC=constraints/shift.sdc GATE_CORNER=$corner \
+            openroad_run scripts/gate_report.tcl > "$work/gate_hold/good_$corner.log" 2>&1
+        verdict gate_report.tcl "good input final.odb, shift hold at $corner" pass \
+            "^(PASS|FAIL) +shift hold of the gated registers at $corner" $? "$work/gate_hold/good_$corner.log"
+    done
 fi
 
 echo "own checks: $failures cases failed, $(( SECONDS - started )) s, logs in $work"

@@ -1,0 +1,174 @@
+# Register skew on the routed database, against the extracted parasitics (sourced by flow/eco.tcl)
+#
+# The tree stage balances the tree against placement parasitics, which on run 10's layout put the register mean at
+# 2.65 ns where the routed extraction put it at 1.95, and judged whole subtrees differently: the cancel unit's tree
+# stood 0.02 ns after the mean at the tree stage and 0.14 before it once routed, the slots' trees 0.11 and 0.19 after
+# it. Two faults of the tree then set run 10's register skew (0.491 ns at slow, against the plan's 0.40):
+#
+# - Early: the tree builder hangs a few registers on nets that also drive the next level's buffers. Those registers
+#   miss one buffer and switch 0.12 to 0.27 ns before the mean (most of them in the cancel unit's tree).
+# - Late: its own delay buffers (delaybuf_*) and the tree stage's (gate_delay*) stand in front of some gates, sized
+#   against the placement parasitics. With the routed wires, the slots' and the report head's registers came out up
+#   to 0.20 ns after the mean.
+#
+# Here each early register of such a mixed net gets a leaf buffer of its own, and a delay buffer is taken out wherever
+# every register below it is late by more than clock_late_limit and would still not be early without it. Arrivals
+# are read at the slow corner, where the skew is largest. The new nets carry no parasitics until they are routed,
+# which leaves them with their pin loads alone; they are short, since the buffers stand at their loads.
+
+set clock_early_limit 0.10
+set clock_late_limit 0.10
+set clock_delay_floor -0.05
+set clock_balance_rounds 3
+
+# Clock arrival at a register's or buffer's pin
+proc clock_register_arrival {pin} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow] * 1e9}]
+}
+
+proc clock_register_mean {} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::latencies [::clock_arrival::macros]]
+    set times {}
+    dict for {pin corners} [dict get $found clk_core] { lappend times [dict get $corners slow] }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+# Register clock pins below a clock net, through buffers and clock gates; an SRAM clock pin below adds the word macro.
+proc clock_registers_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { lappend found macro; continue }
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_window {pins} {
+    set low ""
+    set high ""
+    foreach pin $pins {
+        set at [clock_register_arrival $pin]
+        if {$low eq "" || $at < $low} { set low $at }
+        if {$high eq "" || $at > $high} { set high $at }
+    }
+    return [list $low $high]
+}
+
+proc clock_skew_line {label} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::latencies [::clock_arrival::macros]]
+    set first ""
+    set last ""
+    dict for {pin corners} [dict get $found clk_core] {
+        set at [expr {[dict get $corners slow] * 1e9}]
+        if {$first eq "" || $at < [lindex $first 1]} { set first [list [get_full_name $pin] $at] }
+        if {$last eq "" || $at > [lindex $last 1]} { set last [list [get_full_name $pin] $at] }
+    }
+    puts [format "ECO: clock %s: registers %.3f ns at slow (%s) to %.3f (%s), skew %.3f ns" $label [lindex $first 1] \
+        [lindex $first 0] [lindex $last 1] [lindex $last 0] [expr {[lindex $last 1] - [lindex $first 1]}]]
+}
+
+# A delay buffer leaves the tree: its loads join its input net.
+proc clock_remove_buffer {inst} {
+    set block [ord::get_db_block]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set name [$inst getName]
+    foreach iterm $loads {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+        connect_pin [$input getName] $pin
+    }
+    delete_instance [get_cells $name]
+    delete_net [$output getName]
+}
+
+sta::worst_slack_cmd max
+clock_skew_line "before balancing"
+set block [ord::get_db_block]
+
+# Early registers on mixed nets
+set mean [clock_register_mean]
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master getName] ne $::clock_gate_master} {
+            lappend registers "[$inst getName]/CLK"
+        } else {
+            incr others
+        }
+    }
+    if {!$others || ![llength $registers]} continue
+    lassign [clock_window $registers] low high
+    if {$high > $mean - $clock_early_limit} continue
+    # One name at a time: a list of names reaches get_pins with its backslashes doubled.
+    set pins {}
+    foreach name $registers { lappend pins [get_pins $name] }
+    insert_buffer -buffer_cell $::cts_leaf_buffer -load_pins $pins -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+    puts [format "ECO: clock: %d registers on %s at %+.3f to %+.3f ns get a leaf buffer" [llength $registers] \
+        [$net getName] [expr {$low - $mean}] [expr {$high - $mean}]]
+    incr leaf_buffers
+}
+clock_skew_line "after $leaf_buffers leaf buffers"
+
+# Surplus delay buffers
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set mean [clock_register_mean]
+    set removed {}
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]] && ![string match gate_delay* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        set registers [clock_registers_below $output]
+        # SRAM clock pins are tapped early on purpose (flow/cts.tcl).
+        if {![llength $registers] || "macro" in $registers} continue
+        # The input net takes the buffer's loads, within the kit's fanout limit.
+        set input [[$inst findITerm A] getNet]
+        if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > $::cts_cluster_size} continue
+        # One buffer a round above any register: the arrivals below a removed buffer are stale until the next round.
+        set overlap 0
+        foreach pin $registers { if {[dict exists $moved $pin]} { set overlap 1; break } }
+        if {$overlap} continue
+        set name [$inst getName]
+        set delay [expr {[clock_register_arrival $name/X] - [clock_register_arrival $name/A]}]
+        lassign [clock_window $registers] low high
+        if {$low - $mean < $clock_late_limit} continue
+        if {$low - $delay - $mean < $clock_delay_floor} continue
+        lappend removed [list $inst $name $delay $low $high [llength $registers]]
+        foreach pin $registers { dict set moved $pin 1 }
+    }
+    foreach item $removed {
+        lassign $item inst name delay low high count
+        clock_remove_buffer $inst
+        puts [format "ECO: clock round %d: %s (%.3f ns) taken out above %d registers at %+.3f to %+.3f ns" $round $name \
+            $delay $count [expr {$low - $mean}] [expr {$high - $mean}]]
+    }
+    if {![llength $removed]} break
+}
+clock_skew_line "after balancing"
