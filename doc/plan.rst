@@ -278,6 +278,34 @@ arrival of each gate's registers with the register mean at the slow corner,
 and puts up to four sg13g2_buf_2 in front of a gate whose registers are more
 than 0.05 ns early.
 
+That balancing works on placement parasitics, and in release 2.0 they proved
+too rough for the target: on run 10's routed layout they put the register
+mean at 2.65 ns where the extraction put it at 1.95 ns, the cancel unit's
+registers 0.01 ns after the mean on average where the extraction put them
+0.14 ns before, and the slots' registers 0.09 to 0.12 ns after the mean where
+the extraction put them 0.19 ns after it (``scripts/clock_estimates.tcl``,
+a probe run on run 10's final database). Run 10 missed the skew target
+(0.491 ns at slow). The ECO stage
+therefore balances the tree once more on the routed database, against the
+extracted parasitics of each corner (``flow/clock_balance.tcl``), before any
+other edit:
+
+* The tree builder hangs a few registers on nets that also drive the next
+  level's buffers, so that they miss one buffer. Each such group that switches
+  more than 0.10 ns before the register mean gets a leaf buffer
+  (sg13g2_buf_4) of its own.
+* A delay buffer of the tree builder's or of the tree stage's comes out when
+  every register below it switches more than 0.10 ns after the mean, none of
+  them would then be more than 0.05 ns early, no SRAM clock pin is below it,
+  and the net above stays within the fanout limit. One buffer comes out above
+  any register in a round, for up to three rounds.
+* The bank queues' gates then get their two delay buffers (useful skew for
+  the turn-back path), and setup and hold are repaired.
+
+On a copy of run 10's routed database this gave 28 leaf buffers and took out
+two delay buffers (above the slots' gates and the report head's gate), and
+the skew fell to 0.294 ns at slow and 0.134 ns at fast.
+
 ``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
 directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
 through their D inputs, and two more flops later it becomes the internal

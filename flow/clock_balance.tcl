@@ -11,7 +11,8 @@
 #   against the placement parasitics. With the routed wires, the slots' and the report head's registers came out up
 #   to 0.20 ns after the mean.
 #
-# Here each early register of such a mixed net gets a leaf buffer of its own, and a delay buffer is taken out wherever
+# Here the early registers of such a mixed net get leaf buffers, one for each group of them that lie close
+# together, and a delay buffer is taken out wherever
 # every register below it is late by more than clock_late_limit and would still not be early without it. Arrivals
 # are read at the slow corner, where the skew is largest. The new nets carry no parasitics until they are routed,
 # which leaves them with their pin loads alone; they are short, since the buffers stand at their loads.
@@ -20,6 +21,7 @@ set clock_early_limit 0.10
 set clock_late_limit 0.10
 set clock_delay_floor -0.05
 set clock_balance_rounds 3
+set ::clock_leaf_reach 30
 
 # Clock arrival at a register's or buffer's pin
 proc clock_register_arrival {pin} {
@@ -83,6 +85,38 @@ proc clock_skew_line {label} {
         [lindex $first 0] [lindex $last 1] [lindex $last 0] [expr {[lindex $last 1] - [lindex $first 1]}]]
 }
 
+# Registers in groups of at most cts_cluster_size whose clock pins lie within clock_leaf_reach (um, in x plus y) of
+# the group's first: {x y names} for each group, x and y in database units at the group's mean
+proc clock_register_groups {registers} {
+    set left {}
+    foreach name $registers {
+        set inst [[ord::get_db_block] findInst [file dirname $name]]
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend left [list $name $x $y]
+    }
+    set groups {}
+    while {[llength $left]} {
+        lassign [lindex $left 0] first fx fy
+        set names {}
+        set rest {}
+        set sx 0
+        set sy 0
+        foreach item $left {
+            lassign $item name x y
+            if {[llength $names] < $::cts_cluster_size && abs($x - $fx) + abs($y - $fy) <= [dbu $::clock_leaf_reach]} {
+                lappend names $name
+                incr sx $x
+                incr sy $y
+            } else {
+                lappend rest $item
+            }
+        }
+        lappend groups [list [expr {$sx / [llength $names]}] [expr {$sy / [llength $names]}] $names]
+        set left $rest
+    }
+    return $groups
+}
+
 # A delay buffer leaves the tree: its loads join its input net.
 proc clock_remove_buffer {inst} {
     set block [ord::get_db_block]
@@ -127,13 +161,22 @@ foreach net [$block getNets] {
     if {!$others || ![llength $registers]} continue
     lassign [clock_window $registers] low high
     if {$high > $mean - $clock_early_limit} continue
-    # One name at a time: a list of names reaches get_pins with its backslashes doubled.
-    set pins {}
-    foreach name $registers { lappend pins [get_pins $name] }
-    insert_buffer -buffer_cell $::cts_leaf_buffer -load_pins $pins -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
-    puts [format "ECO: clock: %d registers on %s at %+.3f to %+.3f ns get a leaf buffer" [llength $registers] \
-        [$net getName] [expr {$low - $mean}] [expr {$high - $mean}]]
-    incr leaf_buffers
+    # The registers of such a net can lie far apart (run 12 had spare flops of several clusters on one net, and one
+    # buffer at their centre gave them 0.19 ns of clock slew at the typical corner, over sign-off's 0.15). Each group
+    # of registers within clock_leaf_reach of each other gets a buffer of its own, placed at the group, so that the
+    # net's wires keep their ends and the new nets stay short. The net's fanout does not grow.
+    set groups [clock_register_groups $registers]
+    foreach group $groups {
+        lassign $group x y names
+        # One name at a time: a list of names reaches get_pins with its backslashes doubled.
+        set pins {}
+        foreach name $names { lappend pins [get_pins $name] }
+        insert_buffer -buffer_cell $::cts_leaf_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+            -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+        incr leaf_buffers
+    }
+    puts [format "ECO: clock: %d registers on %s at %+.3f to %+.3f ns get %d leaf buffers" [llength $registers] \
+        [$net getName] [expr {$low - $mean}] [expr {$high - $mean}] [llength $groups]]
 }
 clock_skew_line "after $leaf_buffers leaf buffers"
 
