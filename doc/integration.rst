@@ -237,9 +237,13 @@ floorplan, macro places, pins, supply grid and spare-cell plan.
 At the ports nothing changes: every handshake, report and stall is the same
 cycle for cycle, and only ``rpt_data`` while ``rpt_valid`` is low differs,
 where it has no meaning (interface specification, *Flow control*). The top
-must take again the GDS, the netlist, both SPEF files and both Liberty models.
-The LEF abstract, the pin list and the functional SDC are built again and
-compared with release 1.1's files by sign-off's rebuilt check.
+must take again the GDS, the netlist, both SPEF files, both Liberty models and
+the functional SDC view. The LEF abstract and the pin list are built again in
+every run, compared by sign-off's rebuilt check, and equal release 1.1's
+files byte for byte. The functional SDC view differs from 1.1's only in its
+reference register, the register nearest the mean clock arrival of the new
+tree (``gen_lane[5].u_lane.energy[19]``), which moves the port budgets'
+reference point and nothing else.
 
 Release 1.1
 -----------
@@ -274,29 +278,29 @@ Known errata
 Table of figures
 ----------------
 
-All figures are from run 10, the sign-off run of release 2.0 (layout of
-d40634d, views committed at 7d62bad). Release 1.1's figures are in the same
+All figures are from run 13, the sign-off run of release 2.0 (layout of
+03c1f50, views committed at 6632a82). Release 1.1's figures are in the same
 table at 1.1's commit (ac03d93), from run 9.
 
 ==================================  ===============================================  =========================
 Figure                              Value                                            Source
 ==================================  ===============================================  =========================
 Die                                 2039.04 x 1576.26 um                             sign-off ``placement``
-Placed cells, macros                60,246 cells (540 spare, none wired), five    sign-off ``size``
+Placed cells, macros                60,300 cells (540 spare, none wired), five    sign-off ``size``
                                     SRAM macros
 Static IR drop                      0.042% (VDD), 0.044% (VSS), limit 3%            sign-off ``ir``
-Power on the workload               40.21 mW at typ_1p20V_25C                         sign-off ``power``
-Power idle, between regions         5.62 mW at typ_1p20V_25C                         ``make idle-power``
-Clock insertion, slow               1.668 to 2.158 ns, mean 1.953 ns                 ``scripts/clock_report.tcl``
-Register skew, slow                 0.491 ns (plan's target 0.40 ns, missed)         ``scripts/clock_report.tcl``
-Clock insertion, fast               0.724 to 0.944 ns, mean 0.851 ns                 ``scripts/clock_report.tcl``
-Register skew, fast                 0.220 ns (limit 0.40 ns)                         ``scripts/clock_report.tcl``
+Power on the workload               40.35 mW at typ_1p20V_25C                         sign-off ``power``
+Power idle, between regions         5.76 mW at typ_1p20V_25C                         ``make idle-power``
+Clock insertion, slow               1.794 to 2.088 ns, mean 1.952 ns                 ``scripts/clock_report.tcl``
+Register skew, slow                 0.294 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
+Clock insertion, fast               0.777 to 0.911 ns, mean 0.851 ns                 ``scripts/clock_report.tcl``
+Register skew, fast                 0.134 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
 SRAM clocks against the register    0.30 to 0.85 ns early at slow, 0.13 to 0.37 ns   ``scripts/clock_report.tcl``
 mean                                early at fast
-Worst setup slack                   +0.146 ns, slow corner                           sign-off ``slack``
-Worst hold slack                    +0.033 ns, fast corner                           sign-off ``slack``
-Model against block, slow           setup +0.7 ps (rpt_data[36]), hold -0.6 ps       ``make check-liberty``
+Worst setup slack                   +0.145 ns, slow corner                           sign-off ``slack``
+Worst hold slack                    +0.035 ns, fast corner                           sign-off ``slack``
+Model against block, slow           setup +0.8 ps (rpt_data[37]), hold -0.6 ps       ``make check-liberty``
                                     (rpt_valid)
-Model against block, fast           setup +0.8 ps (rpt_valid), hold -0.7 ps          ``make check-liberty``
-                                    (tone_ready)
+Model against block, fast           setup +0.8 ps (rpt_valid), hold -0.6 ps          ``make check-liberty``
+                                    (rpt_valid)
 ==================================  ===============================================  =========================

@@ -291,9 +291,12 @@ extracted parasitics of each corner (``flow/clock_balance.tcl``), before any
 other edit:
 
 * The tree builder hangs a few registers on nets that also drive the next
-  level's buffers, so that they miss one buffer. Each such group that switches
-  more than 0.10 ns before the register mean gets a leaf buffer
-  (sg13g2_buf_4) of its own.
+  level's buffers, so that they miss one buffer. Where those registers switch
+  more than 0.10 ns before the register mean, each group of them within
+  30 um of each other gets a leaf buffer (sg13g2_buf_4) placed at the group.
+  One buffer for all of a net's registers was tried first (run 12): the net
+  held spare flops of several clusters, and the buffer at their centre gave
+  them 0.195 ns of clock slew at the typical corner, over sign-off's 0.15 ns.
 * A delay buffer of the tree builder's or of the tree stage's comes out when
   every register below it switches more than 0.10 ns after the mean, none of
   them would then be more than 0.05 ns early, no SRAM clock pin is below it,
@@ -302,9 +305,11 @@ other edit:
 * The bank queues' gates then get their two delay buffers (useful skew for
   the turn-back path), and setup and hold are repaired.
 
-On a copy of run 10's routed database this gave 28 leaf buffers and took out
-two delay buffers (above the slots' gates and the report head's gate), and
-the skew fell to 0.294 ns at slow and 0.134 ns at fast.
+In run 13 this gave 56 leaf buffers on 28 nets and took out two delay
+buffers (above the slots' gates and the report head's gate), and the
+register skew fell from 0.491 to 0.294 ns at slow and from 0.220 to
+0.134 ns at fast (``scripts/clock_report.tcl``). Sign-off's own skew
+figure fell from 0.470 to 0.303 ns.
 
 ``rst_n`` passes the two-stage synchronizer in ``rcd_reset_sync`` in both
 directions. The synchronized reset clears ``tone_ready`` and ``rpt_valid``
@@ -597,15 +602,17 @@ queue has its own gate because the queues sit at their banks, in the four
 corners. Behind one gate with the framing pipeline they made a tree that
 spanned the core and came out up to 0.43 ns late (design review, C3).
 
-Measured in release 2.0 (run 10, the same power check on the new layout):
-the workload draws 40.21 mW, 31% below 1.1, against the
-expected 42 mW, and idle power is 5.62 mW, 83% below 1.1's 32.49 mW,
-against the expected 11 mW. The frame figure falls from 33.39 mW to
-6.81 mW. The clock buffers draw 9.53 mW on the workload and 2.24 mW
-idle (1.1: 18.21 and 14.07), ingest and the slots 1.66 and 0.86 mW (7.77 and
-8.02). The savings beat the estimate, which took 6.9 uW for each stopped
-register and left out the smaller tree leaves. We did not break the
-difference down further. The tables by unit are in the run record.
+Measured in release 2.0 (run 13, the same power check on the new layout):
+the workload draws 40.35 mW, 31% below 1.1, against the expected 42 mW, and
+idle power is 5.76 mW, 82% below 1.1's 32.49 mW, against the expected
+11 mW. The frame figure falls from 33.39 mW to 6.95 mW. The clock buffers
+draw 9.55 mW on the workload and 2.25 mW idle (1.1: 18.21 and 14.07),
+ingest and the slots 1.66 and 0.86 mW (7.77 and 8.02). The savings beat the
+estimate, which took 6.9 uW for each stopped register and left out the
+smaller tree leaves. We did not break the difference down further. Run 10,
+before the ECO stage's clock balancing, drew 40.21 mW and 5.62 mW idle; the
+56 leaf buffers that the balancing adds switch on every edge. The tables by
+unit are in the run record.
 
 Left alone:
 

@@ -69,6 +69,19 @@ T9        f921d3b   CTS          -0.21      -3.54       +0.100     n/a       n/a
 10        d40634d   ECO          +0.074     0.00        +0.035     n/a       0      n/a          ``run10_release_2_0.rst``
 10        d40634d   sign-off     +0.146     0.00        +0.033     n/a       0      878,986      ``run10_signoff.txt``
 10        7d62bad   release      +0.146     0.00        +0.033     n/a       0      878,986      ``run10_release.txt``
+T10       (k)       ECO          +0.080     0.00        +0.034     n/a       0      n/a          ``run13_release_2_0.rst``
+11        997c3e8   sign-off     +0.146     0.00        +0.033     n/a       0      878,986      ``run13_release_2_0.rst``
+12        1ffeb6d   ECO          +0.080     0.00        -0.002     n/a       0      n/a          ``run13_release_2_0.rst``
+12        1ffeb6d   sign-off     +0.147     n/a         +0.009     n/a       0      879,302      ``run13_release_2_0.rst``
+T11       (l)       ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run13_release_2_0.rst``
+T11       (l)       sign-off (m) +0.145     n/a         +0.035     n/a       n/a    n/a          ``run13_release_2_0.rst``
+13        03c1f50   placement    -0.044     -0.04       n/a        n/a       n/a    n/a          ``run13_release_2_0.rst``
+13        03c1f50   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run13_release_2_0.rst``
+13        03c1f50   global rt    -0.57      -32.24      +0.100     0         n/a    n/a          ``run13_release_2_0.rst``
+13        03c1f50   final        +0.079     0.00        -0.053     n/a       0      n/a          ``run13_release_2_0.rst``
+13        03c1f50   ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run13_release_2_0.rst``
+13        03c1f50   sign-off     +0.145     0.00        +0.035     n/a       0      879,708      ``run13_signoff.txt``
+13        f42f91d   release      +0.145     0.00        +0.035     n/a       0      879,708      ``run13_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -103,6 +116,14 @@ moved late gates up the tree; its first start stopped on EST-0104.
 4ceba1f. It failed setup and electrical and was stopped during drc; the
 second (53fad3c) passed setup and hold, failed electrical and was stopped
 during drc. Both are recorded in ``run10_release_2_0.rst``.
+(k) The ECO stage of 1ffeb6d's working tree, before its new nets got names
+of their own, on a copy of run 10's ``12_final`` database, 4 threads. Its
+leaf buffers' nets were named like their buffers, so its ``final.spef``
+lost their parasitics; the row's hold figure reads without them.
+(l) The ECO stage of 03c1f50 on a copy of run 12's ``12_final`` database
+(equal to run 10's, as every stage before the ECO is), 4 threads.
+(m) Sign-off's ``clocks``, ``slack`` and ``electrical`` checks only
+(``--only``), on T11's layout.
 
 Cell counts by ``LANES``
 ------------------------

@@ -8,48 +8,48 @@ reports each user's code, timing and energy to the MAC. It is hardened flat on
 IHP SG13G2 at 120 MHz with four two-port tone banks and one single-port metric
 store, and goes to the baseband top as a hard block with its views.
 
-![Routed layout of release 2.0 from run 10](runs/run10_final.png)
+![Routed layout of release 2.0 from run 13](runs/run13_final.png)
 
-The picture is release 2.0's layout from run 10: the four tone banks in the
+The picture is release 2.0's layout from run 13: the four tone banks in the
 corners, the metric store on the west edge, the 153 pins centred on the
 south edge and the 54 spare-cell clusters (magenta).
 
 ## Targets and results
 
-Every figure is from run 10, one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder in a fresh clone (the clone moved three times while it ran, see *What is closed and what is open*). Sign-off is the
-machine's `signoff run signoff/rcd.toml`, in full. Release 1.1's figures are
-from run 9.
+Every figure is from run 13, one `make signoff SIGNOFF_FLAGS=--record` from
+an empty build folder in a fresh clone at commit 03c1f50, from start to end.
+Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
+1.1's figures are from run 9.
 
-| Target | Specification | Run 10 (release 2.0) | Run 9 (release 1.1) | Source |
+| Target | Specification | Run 13 (release 2.0) | Run 9 (release 1.1) | Source |
 |---|---|---|---|---|
 | Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
 | Bench runs against the model | all pass, testbench locked | 12 of 12, on RTL and both netlists | 12 of 12 | sign-off `lock`, `bench`, `gatesim` |
 | Line and branch coverage | 90% each | 100% and 98.3% | 100% and 98.3% | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | 90% and 80%; survivors 2, 8, 25, 94, 96 and 99 proved, 93 killed by our own test | 86.7% and 85% | sign-off `mutants`, `make formal`, `make mutant-tests` |
-| Workload power, typical corner | at most 52.7 mW (10% below 1.1) | 40.21 mW (31% below) | 58.55 mW | sign-off `power`, `goals` |
-| Idle power, typical corner | at least 50% below 1.1 | 5.62 mW (83% below) | 32.49 mW | `make idle-power` (sign-off `power` on the idle case) |
-| Frame figure, 5 ms with one four-user region | given for 1.1 and 2.0 | 6.81 mW (80% below) | 33.39 mW | `scripts/frame_power.py` |
-| clk_core 120 MHz setup, slow corner with OCV | slack >= 0, no worse than 1.1 | +0.146 ns (turn-back path into a bank queue) | +0.163 ns (`rpt_ready` path) | sign-off `slack`, all modes |
-| Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.033 ns | +0.032 ns | sign-off `slack`, all modes |
+| Workload power, typical corner | at most 52.7 mW (10% below 1.1) | 40.35 mW (31% below) | 58.55 mW | sign-off `power`, `goals` |
+| Idle power, typical corner | at least 50% below 1.1 | 5.76 mW (82% below) | 32.49 mW | `make idle-power` (sign-off `power` on the idle case) |
+| Frame figure, 5 ms with one four-user region | given for 1.1 and 2.0 | 6.95 mW (79% below) | 33.39 mW | `scripts/frame_power.py` |
+| clk_core 120 MHz setup, slow corner with OCV | slack >= 0, no worse than 1.1 | +0.145 ns (turn-back path into a bank queue; 0.018 ns below 1.1, see *Open*) | +0.163 ns (`rpt_ready` path) | sign-off `slack`, all modes |
+| Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.035 ns | +0.032 ns | sign-off `slack`, all modes |
 | Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
-| Slew, capacitance, fanout, port buffers | within limits | met | met | sign-off `electrical` |
-| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 1.668 to 2.158 ns at slow; skew **0.491 ns at slow (missed)**, 0.220 ns at fast | 1.401 to 1.746 ns; 0.345 and 0.154 ns | own clock report |
+| Slew, capacitance, fanout, port buffers | within limits | met; clock slew 146 ps against 150 ps at typical | met | sign-off `electrical`, `clocks` |
+| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 1.794 to 2.088 ns at slow; skew 0.294 ns at slow, 0.134 ns at fast (sign-off's own figure 0.303 ns) | 1.401 to 1.746 ns; 0.345 and 0.154 ns | own clock report |
 | Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
-| Starting utilization | 46%, within a point | 45.4% (48.8%) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
-| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,246 placed cells, 50,117 logic cells,, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
-| Pins | south edge, stated order, 2 um pitch | all 153 pass; LEF and pin list byte-identical to 1.1's | all 153 | floorplan check |
+| Starting utilization | 46%, within a point | 45.4% (48.8% routed) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
+| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,300 placed cells, 50,117 logic cells, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
+| Pins | south edge, stated order, 2 um pitch | all 153 pass; LEF and pin list byte-identical to 1.1's | all 153 | floorplan check, sign-off `rebuilt` |
 | Signals on Metal2 to Metal5, no TopMetal2 | yes | yes | yes | floorplan check, sign-off `routing` |
-| Static IR drop | within 3% per rail | 0.042% (VDD) and 0.044% (VSS) at 40.2 mW, fed at assumed TopMetal2 crossings | 0.048% and 0.043% at 58.6 mW | sign-off `power`, `ir` |
+| Static IR drop | within 3% per rail | 0.042% (VDD) and 0.044% (VSS) at 40.4 mW, fed at assumed TopMetal2 crossings | 0.048% and 0.043% at 58.6 mW | sign-off `power`, `ir` |
 | DRC and LVS | clean, the kit's extra rules included | clean, the kit's 862 rules in KLayout | clean | sign-off `drc`, `lvs` |
 | Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `runs/run10_signoff.txt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `runs/run13_signoff.txt` |
 
 ## Release 2.0
 
 Release 2.0 cuts power at release 1.1's function, outline, pins, clock and
 locked limits, with a new netlist and layout built by the whole flow from
-synthesis (plan, *Power*; record `runs/run10_release_2_0.rst`).
+synthesis (plan, *Power*; records `runs/run13_release_2_0.rst` and, for the first attempt, `runs/run10_release_2_0.rst`).
 
 What changed:
 
@@ -70,8 +70,12 @@ What changed:
 - The clock tree. Register leaves are downsized to sg13g2_buf_4 where that
   delays them by at most 0.03 ns, the SRAM clock taps follow every buffer of
   the tree, and early gates get delay buffers in rounds. The timing ECO stage
-  splits clock nets over the fanout limit, delays the four bank queue gates
-  by two buffers, and repairs setup with 0.15 ns of margin.
+  splits clock nets over the fanout limit and then balances the tree once
+  more against the routed layout's extracted parasitics
+  (`flow/clock_balance.tcl`, plan *Clocking and reset*): registers that the
+  tree builder hung one level too high get leaf buffers, and delay buffers
+  above late registers come out. It then delays the four bank queue gates by
+  two buffers and repairs setup with 0.15 ns of margin.
 - The metal-only ECO flow of 1.1 is a target of its own, `make metal-eco`
   (`flow/metal_eco.tcl`), outside `make signoff`; 1.1's B7 fix is in the RTL.
 
@@ -84,10 +88,11 @@ register, the register nearest the mean clock arrival of the new tree
 RTL freeze: commit 5592250 (plan, *Floorplan*). The ECO and tree changes
 after it are flow changes only.
 
-Release 2.0 is commit 7d62bad: the flow of d40634d with run 10's views
-committed and named under `[[rebuilt]]`. It is signed off by sign-off's
-command, but not in full by our own checks: the plan's register skew target
-is missed (below). To rebuild it, with the tools below on the PATH:
+Release 2.0 is commit f42f91d: the flow of 03c1f50, with run 13's views
+committed at 6632a82 and named under `[[rebuilt]]`, and run 13's record of
+figures (`runs/signoff.csv`). Sign-off's command and every own check pass on
+its layout (run 13, below). Later commits change records and documents only.
+To rebuild it, with the tools below on the PATH:
 
 ```
 make signoff      # synthesis to GDS, views, sign-off and our own checks (about three hours on 8 threads)
@@ -132,51 +137,51 @@ fixed thread count (`THREADS`, 8 by default).
 
 ## What is closed and what is open
 
-Release 2.0's sign-off: run 10 (record `runs/run10_release_2_0.rst`) is one
+Release 2.0's sign-off: run 13 (record `runs/run13_release_2_0.rst`) is one
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
-clone. It started at f921d3b, and its clone was moved three times while it
-ran: to 4ceba1f during routing (sign-off configuration only), to 53fad3c after
-the first sign-off failed on two items (a clock net with 16 loads, and setup
-by 0.067 ns on the turn-back path), and to d40634d after the second still
-failed the first of them (9 loads after the split). Each time only the stages
-whose inputs changed ran again, so every stage before the timing ECO is that
-of f921d3b, and the ECO, the GDS, the views and the sign-off are d40634d's.
-No flow input differs between the commits except `flow/eco.tcl`. It ended in `SIGNOFF PASS rcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (`runs/run10_signoff.txt`).
+clone at 03c1f50, from start to end, on 8 threads (2 h 26 min to the end of
+sign-off). It ended in `SIGNOFF PASS rcd: 30 passed; not applicable: frozen, levels, faults, record` (`runs/run13_signoff.txt`).
 
-Our own checks in the same `make signoff`: the floorplan check on the routed
-layout (pins, macros, halos, 8 x 640 scan chains, layers, supplies, the 540
-spare cells with none wired), the Liberty model check (within 0.8 ps of the
-block), the cells by unit, the scan shift through all eight chains of the
-final netlist, the four-state start-up and the mutant tests (survivor 93, the
-24 held-open gates, the seed-0 case on the final netlist) passed; the power
-tables and the idle power and frame figure were written; and the planted-fault self-test caught every fault (0 cases failed). `make signoff` ended with status 2 because of the two failing own checks.
-The clock report and the gate report failed on the register skew (below).
+Our own checks in the same `make signoff` all passed, and `make signoff`
+exited 0: the floorplan check on the routed layout (pins, macros, halos,
+8 x 640 scan chains, layers, supplies, the 540 spare cells with none wired),
+the Liberty model check (within 0.8 ps of the block), the clock report
+(register skew 0.294 ns at slow and 0.134 ns at fast, insertion at most
+2.088 ns), the gate report (every enable's setup, the subtrees, and the gated
+registers' scan-shift hold, +0.035 ns at fast), the cells by unit, the scan
+shift through all eight chains of the final netlist, the four-state
+start-up, the mutant tests (survivor 93, mutant 15, the 24 held-open gates),
+and the planted-fault self-test (every fault caught, the new shift-hold case
+included). The power tables, the idle power and the frame figure were
+written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
-Release: `make release` at 7d62bad on run 10's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run10_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 10's third sign-off ran all 862 rules.
+Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at f921d3b in 1,167 s (19.5 minutes on 4 threads) with
-an empty HOME on this machine. The commits after it change the timing ECO
-stage, which CI does not run, the sign-off configuration's `[[rebuilt]]`
-entries, the committed views and documents.
+CI: `.ci/run` passed at 03c1f50 in 1,355 s (22.6 minutes on 4 threads) with
+an empty HOME on this machine. The commits after it change the committed
+views, the sign-off configuration's `[[rebuilt]]` entries, the record of
+figures and documents. CI's sign-off runs (`--only lock,design,bench,coverage,mutants`
+and `--early`) do not run the `rebuilt` check, and nothing else in CI reads
+those files.
+
+Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
+register skew (0.491 ns at slow), and its clone moved three times while it
+ran; run 11 repeated run 10's flow at one commit (997c3e8) and came out equal
+to it; run 12 (1ffeb6d) met the skew but failed sign-off's clock slew at the
+typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Register skew. The plan's 0.40 ns is missed at the slow corner: 0.491 ns,
-  against 0.345 ns in 1.1 (fast: 0.220 ns). The cancel unit's gated tree
-  ends 0.12 to 0.29 ns before the register mean, and the small trees of the
-  report head (behind the ECO's split) and of the slots 0.19 to 0.21 ns after
-  it. Setup and hold pass in every mode and corner. Three schemes of gate
-  balancing were tried (record, *The clock tree*); the next step is to balance
-  each gated tree against its own registers' spread and to move the early
-  cancel tree later by more than one buffer. Listed in `signoff/pending`.
-- Setup slack is +0.146 ns, 0.017 ns below 1.1's +0.163 ns. The worst path is
+- Setup slack is +0.145 ns, 0.018 ns below 1.1's +0.163 ns. The worst path is
   now the turn-back path from the framing pipeline's products into a bank
   queue's words, which crosses from a deep gated tree into a shallow one; the
   ECO delays the queue gates by two buffers for it. The old worst path, from
-  `rpt_ready` into the report queue, has over 1.7 ns at the typical corner.
-- The gate report's shift-mode hold part reads -0.049 ns at
-  `u_bank_0.port_a_data[1]/SCD` with one nominal extraction for both corners,
-  while sign-off's shift-mode hold passes at every corner; not reconciled.
+  `rpt_ready` into the report queue, has 1.70 ns at the typical corner.
+- The stricter copy of the kit's antenna deck, run by hand on run 13's GDS,
+  marks one net: `u_bank_2.port_b_data[12]` into tone bank 2's `B_DIN[12]`,
+  at a cumulative ratio of 212.7 against 200 (the kit's deck and sign-off's
+  `antenna` check pass it; the sign-off tool's notes let up to 220 stand).
+  Not repaired.
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
@@ -187,10 +192,14 @@ Open:
 - The Liberty models leave out the shift and capture modes and the `rst_n`
   bound, which the top takes from the SDC and the netlist views (integration
   notes, *Timing models*).
-- The stricter copy of the kit's antenna deck (for the top's GDS) was not run.
 - The metal-only ECO flow (`make metal-eco`) was replayed with 1.1's patch on
   1.0's layout and gave 1.1's netlist and DEF byte for byte, but no patch for
   2.0's layout exists, so it has not run on 2.0.
+- The clock balancing of the ECO stage tunes the tree on the routed database;
+  its leaf buffers and removals are judged by the final extraction and
+  sign-off, but it moves nothing that the tree stage's placement-based
+  balancing got wrong before routing, so the global-route timing still sees
+  the old skew.
 
 ## Using it
 
@@ -208,7 +217,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make metal-eco ECO_PATCH=FILE` | a metal-only ECO of the final layout in `build/rcd_eco` (`flow/metal_eco.tcl`): the patch's spare gates wired, the touched nets routed again, extraction and GDS, then the floorplan check with the patch's spare gates and `make gds-compare`. New nets must match `ECO_NEW_NETS` (`eco_*` by default). Release 1.1's `flow/eco_b7_patch.tcl` shows the patch format and does not apply to this layout. Not part of `make signoff`. |
 | `make views` | the hand-off views in `build/rcd/views` (GDS, LEF, netlist, Liberty and SPEF at both corners, functional SDC, pin list). `make views-commit` copies the committed ones to `views/`. |
 | `make signoff` | rebuilds what is out of date to the layout and the views, runs `signoff run signoff/rcd.toml` and our own checks (floorplan, pins and spare cells with none wired, the Liberty models, clock skew and insertion delay, the clock gates, cells by unit, scan shift through every chain, four-state start-up, the mutant tests on the final netlist, the planted faults), and writes the power reports of `make power-units` and `make idle-power`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
-| `make gate-report` | each clock gate's registers, enable setup slack at the slow corner and subtree arrivals against the register mean, and the gated registers' hold in scan shift, on the final layout |
+| `make gate-report` | each clock gate's registers, enable setup slack at the slow corner and subtree arrivals against the register mean, and the gated registers' hold in scan shift, one corner a session with that corner's parasitics as sign-off times it, on the final layout |
 | `make power-units` | power by unit from the sign-off run's power table, in `build/rcd/reports/power_units.rst` |
 | `make idle-power` | `signoff run signoff/rcd_idle.toml --only power`, then the mean power of a frame with one region (`WORKLOAD_REGIONS` is the number of regions in the workload case) in `build/rcd/reports/frame_power.rst` and the idle power by unit in `build/rcd/reports/idle_units.rst` |
 | `make release` | `signoff run --release` on the built layout |
