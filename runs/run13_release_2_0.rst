@@ -142,9 +142,31 @@ Frame figure                             33.39 mW        6.81 mW         6.95 mW
 Against 1.1 the workload falls by 31% (target 10%, the goal of 52.7 mW in
 ``signoff/rcd.toml`` passed), idle power by 82% (target 50%), and the frame
 figure by 79%. Against run 10 the clock network draws 0.14 mW more on the
-workload and 0.13 mW more idle: the 56 leaf buffers switch on every edge,
-and the two delay buffers that came out were fewer. The tables by unit are
-``run13_power_units.rst`` and ``run13_idle.rst``.
+workload and 0.13 mW more idle: the ECO stage adds 56 leaf buffers, which
+switch on every edge, and takes out two delay buffers. The tables by unit are
+``run13_power_units.rst`` and ``run13_idle.rst``. In the same grouping as
+run 10's record, with run 9's figures from ``run9_power_units.rst`` and
+``run9_idle.rst`` (run 13's are sums of its generated tables' rows):
+
+==========================  ==========  ==========  ==========  ==========
+Unit (mW)                   Workload    Workload    Idle        Idle
+                            run 9       run 13      run 9       run 13
+==========================  ==========  ==========  ==========  ==========
+clock buffers               18.21       9.55        14.07       2.25
+ingest and slots            7.77        1.66        8.02        0.86
+bank 0 to 3 with ports      12.84       12.75       2.30        0.00
+lanes (all)                 9.97        9.74        0.48        0.32
+broadcast pipeline          2.40        2.07        1.50        0.00
+sweep                       2.22        0.75        2.58        0.51
+report                      1.29        0.09        1.28        0.09
+peak                        0.63        0.13        0.72        0.07
+cancel and CORDIC           0.58        0.60        0.00        0.00
+metric store                0.45        0.16        0.47        0.04
+control and reset           0.48        0.48        0.57        0.58
+spare cells                 0.34        0.34        0.34        0.34
+buffers, gates and other    1.37        2.02        0.14        0.70
+total                       58.55       40.35       32.49       5.76
+==========================  ==========  ==========  ==========  ==========
 
 
 Before and after
