@@ -157,12 +157,10 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at 03c1f50 in 1,355 s (22.6 minutes on 4 threads) with
-an empty HOME on this machine. The commits after it change the committed
-views, the sign-off configuration's `[[rebuilt]]` entries, the record of
-figures and documents. CI's sign-off runs (`--only lock,design,bench,coverage,mutants`
-and `--early`) do not run the `rebuilt` check, and nothing else in CI reads
-those files.
+CI: `.ci/run` passed at 9b3fd6a, the records' commit, in 1,161 s (19.4
+minutes on 8 threads) with an empty HOME on this machine, and before that at
+03c1f50, run 13's commit, in 1,355 s on 4 threads. The commits after
+9b3fd6a change documents and records only.
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
 register skew (0.491 ns at slow), and its clone moved three times while it
