@@ -9,3 +9,19 @@ proc write_corner_spef {source target corner} {
     puts -nonewline $file $scaled
     close $file
 }
+
+# The routed wires' parasitics at each timing corner, as the flow's final stage and sign-off read them: the kit's
+# extraction at nominal, written out, then each corner's scaled copy read with read_spef -corner. extract_parasitics
+# alone annotates an extraction corner that is neither of the timer's, which leaves the slow and fast corners' wires
+# without capacitance; scripts that did so (the clock report among them, up to release 2.0) timed ideal wires.
+proc read_routed_parasitics {scratch} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $scratch.spef
+    foreach corner {slow fast} {
+        write_corner_spef $scratch.spef ${scratch}_$corner.spef $corner
+        read_spef -corner $corner ${scratch}_$corner.spef
+        file delete ${scratch}_$corner.spef
+    }
+    file delete $scratch.spef
+}

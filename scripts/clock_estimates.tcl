@@ -9,8 +9,8 @@ load_stage $stage 1
 switch $parasitics {
     placement { estimate_parasitics -placement }
     extracted {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+        source flow/spef.tcl
+        read_routed_parasitics $::build_dir/clock_estimates_parasitics
     }
     default { puts "clock_estimates: CLOCK_PARASITICS is placement or extracted"; exit 1 }
 }

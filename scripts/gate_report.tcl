@@ -46,8 +46,8 @@ if {$shift} {
         if {[$net getWire] ne "NULL"} { set routed 1; break }
     }
     if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+        source flow/spef.tcl
+        read_routed_parasitics $::build_dir/gate_report_parasitics
         puts "parasitics extracted from the routed wires of $stage"
     } else {
         estimate_parasitics -placement
