@@ -1,7 +1,7 @@
-# Functional mode: clk_core at 120 MHz
+# Functional mode: clk_core at 133 MHz (release 3.0's speed grade; the specification's limit is 8.333 ns at most)
 set mode func
 set clock_name clk_core
-set period 8.333
+set period 7.5
 
 create_clock -name $clock_name -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks $clock_name]

@@ -29,11 +29,21 @@ proc clock_register_arrival {pin} {
     return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow] * 1e9}]
 }
 
+# The bank queues' registers are clocked late on purpose (useful skew, flow/cts.tcl) and count neither in the mean nor
+# in the skew. Names are compared without the timer's escapes.
+set ::clock_scheduled [dict create]
+dict for {name flag} [scheduled_clock_pins] { dict set ::clock_scheduled [string map {\\ ""} $name] 1 }
+proc clock_is_scheduled {name} {
+    return [dict exists $::clock_scheduled [string map {\\ ""} $name]]
+}
+
 proc clock_register_mean {} {
     sta::worst_slack_cmd max
     set found [::clock_arrival::latencies [::clock_arrival::macros]]
     set times {}
-    dict for {pin corners} [dict get $found clk_core] { lappend times [dict get $corners slow] }
+    dict for {pin corners} [dict get $found clk_core] {
+        if {![clock_is_scheduled [get_full_name $pin]]} { lappend times [dict get $corners slow] }
+    }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
 }
 
@@ -77,6 +87,7 @@ proc clock_skew_line {label} {
     set first ""
     set last ""
     dict for {pin corners} [dict get $found clk_core] {
+        if {[clock_is_scheduled [get_full_name $pin]]} continue
         set at [expr {[dict get $corners slow] * 1e9}]
         if {$first eq "" || $at < [lindex $first 1]} { set first [list [get_full_name $pin] $at] }
         if {$last eq "" || $at > [lindex $last 1]} { set last [list [get_full_name $pin] $at] }
@@ -189,8 +200,11 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         if {![string match delaybuf_* [$inst getName]] && ![string match gate_delay* [$inst getName]]} continue
         set output [[$inst findITerm X] getNet]
         set registers [clock_registers_below $output]
-        # SRAM clock pins are tapped early on purpose (flow/cts.tcl).
+        # SRAM clock pins are tapped early on purpose, the bank queues' registers late (flow/cts.tcl).
         if {![llength $registers] || "macro" in $registers} continue
+        set scheduled 0
+        foreach pin $registers { if {[clock_is_scheduled $pin]} { set scheduled 1; break } }
+        if {$scheduled} continue
         # The input net takes the buffer's loads, within the kit's fanout limit.
         set input [[$inst findITerm A] getNet]
         if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > $::cts_cluster_size} continue

@@ -17,9 +17,29 @@ proc read_libraries {} {
     read_liberty -corner fast $::sram_dir/lib/${::metric_master}_fast_1p32V_m55C.lib
 }
 
+# Wire parasitics for the estimates of placement, the tree and global routing: the project's own values, fitted to the
+# kit's extraction of a routed layout of this block (flow/wire_rc.tcl). The platform's values put the registers' mean
+# clock arrival 0.7 ns later than the extraction on release 2.0's layout.
 proc read_constraints {} {
     read_sdc $::flow_sdc
-    source $::platform_dir/setRC.tcl
+    source flow/wire_rc.tcl
+}
+
+# Setup repair can string dozens of rebuffer cells along a side path and then fail on it (at 7.5 ns, 35 in a row on
+# a CORDIC path and 19 on a peak-search path after placement). The chains come out and setup is repaired once more by
+# sizing and pin swaps alone. remove_buffers with no names strips every buffer, the clock tree too, so it runs only on
+# a list. PARASITICS is placement or global_routing, as the stage estimates them. Returns the number of buffers
+# removed.
+proc remove_rebuffer_chains {{parasitics placement}} {
+    set chains {}
+    foreach cell [get_cells -quiet rebuffer*] { lappend chains [get_full_name $cell] }
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
+        estimate_parasitics -$parasitics
+        repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -sequence "sizeup,swap"
+    }
+    puts "rebuffer chains: [llength $chains] buffers removed"
+    return [llength $chains]
 }
 
 # Stages after the clock tree read the port budgets against the built tree.
@@ -47,6 +67,33 @@ proc stage_report {name} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 3 -corner slow >> $file
     report_checks -path_delay min -digits 3 -corner fast >> $file
     report_design_area >> $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set out [open $file a]
+        puts $out [register_clock_line]
+        close $out
+    }
+}
+
+# The registers' clock arrival at each corner (mean, earliest, latest, spread; SRAM clock pins and the bank queues'
+# scheduled registers left out), for the correlation of the stages' parasitics with the final extraction.
+proc register_clock_line {} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::latencies [::clock_arrival::macros]]
+    set scheduled [dict create]
+    dict for {name flag} [scheduled_clock_pins] { dict set scheduled [string map {\\ ""} $name] 1 }
+    set line "register clock arrival (ns):"
+    foreach corner {slow fast} {
+        set times {}
+        dict for {pin corners} [dict get $found clk_core] {
+            if {[dict exists $scheduled [string map {\\ ""} [get_full_name $pin]]]} continue
+            lappend times [expr {[dict get $corners $corner] * 1e9}]
+        }
+        set times [lsort -real $times]
+        append line [format " %s mean %.3f min %.3f max %.3f spread %.3f;" $corner \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end] \
+            [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+    return $line
 }
 
 proc masters_named {name} {
@@ -63,4 +110,30 @@ proc um {value} {
 
 proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Clock pins of the registers that are clocked late on purpose: those below the scheduled gates (settings.tcl,
+# useful skew for the bank queues). Returns a dict keyed by "instance/CLK".
+proc scheduled_clock_pins {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_master || ![string match $::scheduled_gates [$inst getName]]} continue
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set below [$iterm getInst]
+                set output [$below findITerm X]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    dict set found "[$below getName]/CLK" 1
+                }
+            }
+        }
+    }
+    return $found
 }

@@ -17,7 +17,7 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1
 
 # Slow corner for mapping
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # The area script maps for delay on this kit and gave faster logic than the default one.
 export ABC_AREA = 1

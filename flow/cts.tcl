@@ -204,18 +204,55 @@ read_sdc $::flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Bank queue clocks (useful skew)
+# The turn-back path from the framing pipeline's partial products through the rounding adders into the bank queues'
+# words is the longest logic path of the block. At 7.5 ns it missed by 0.22 ns after placement with ideal clocks
+# (run M1), and neither stage around it has room: the partial-product registers had 0.09 ns. The queues' words feed
+# only the bank ports' A registers through one multiplexer (4.9 ns of slack at placement). So each queue gate takes
+# delay cells in front of its clock pin until the worst setup slack into its registers reaches queue_slack_target,
+# while the worst slack out of them stays above queue_reserve. Release 2.0 added two such cells in the ECO stage; here
+# the tree stage places them, so that repair, routing and the tree's own checks see them, and the ECO stage adds none.
+proc worst_register_slack {clock_pins pin_name} {
+    set worst 1e9
+    foreach name $clock_pins {
+        set slack [get_property [get_pins [file dirname $name]/$pin_name] slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set queue_gates {}
+foreach gate [masters_named $::clock_gate_master] {
+    if {![string match $::scheduled_gates [$gate getName]]} continue
+    lappend queue_gates [list $gate [gated_registers $gate]]
+}
+if {[llength $queue_gates] != 4} { error "[llength $queue_gates] bank queue gates, not four" }
+set queue_cells 0
+for {set round 0} {$round < $::queue_delay_max} {incr round} {
+    set changed 0
+    foreach item $queue_gates {
+        lassign $item gate pins
+        set into [worst_register_slack $pins D]
+        set out [worst_register_slack $pins Q]
+        puts [format "queue round %d: %s: %.3f ns into its registers, %.3f ns out of them" $round [$gate getName] $into $out]
+        if {$into >= $::queue_slack_target || $out < $::queue_reserve} continue
+        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name queue_delay \
+            -net_name queue_delay_net
+        incr changed
+        incr queue_cells
+    }
+    estimate_parasitics -placement
+    if {!$changed} break
+}
+puts "bank queue clocks: $queue_cells delay cells in front of the four queue gates"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 
-# Setup repair can string dozens of rebuffer cells along a side path and then fail on it. We take the chains out and
-# repair once more by sizing alone. remove_buffers with no names strips every buffer, the clock tree too, so it runs only on a list.
-set chains {}
-foreach cell [get_cells -quiet rebuffer*] { lappend chains [get_full_name $cell] }
-if {[llength $chains]} {
-    remove_buffers {*}$chains
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -sequence "sizeup,swap"
+# Rebuffer chains out (flow/common.tcl), then hold again
+if {[remove_rebuffer_chains]} {
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
 }

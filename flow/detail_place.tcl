@@ -146,6 +146,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+remove_rebuffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose

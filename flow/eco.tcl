@@ -63,24 +63,9 @@ foreach net [$block getNets] {
 }
 
 # Register skew, against the extracted parasitics: early registers on mixed nets get leaf buffers, surplus delay
-# buffers above late registers come out. It runs ahead of the bank queues' delay, which is useful skew on purpose.
+# buffers above late registers come out. The bank queues' registers are clocked late on purpose (useful skew, placed by
+# the tree stage) and are left alone.
 source flow/clock_balance.tcl
-
-# Bank queue clocks
-# The turn-back path from the framing pipeline's products into the bank queues' words is the longest of the block,
-# and it runs from the deep framing tree into the shallow queue trees. The queue gates take delay buffers in front of
-# their clock pins, which moves the capture later. The queues' own outputs only feed the bank ports' A registers
-# through one multiplexer, which keeps ample setup margin.
-set queue_delay_buffers 2
-foreach gate [masters_named $::clock_gate_master] {
-    if {![string match u_ingest.gen_queue* [$gate getName]]} continue
-    for {set added 0} {$added < $queue_delay_buffers} {incr added} {
-        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name eco_queue_delay \
-            -net_name eco_queue_delay_net
-    }
-}
-
-clock_skew_line "with the bank queues' delay"
 
 # Repair against the extracted parasitics
 # Every buffer less is a net less to route again, so the hold margin is smaller than the flow's. Sign-off's extraction

@@ -16,8 +16,42 @@ foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_mas
     }
 }
 
+# Antenna diodes at the SRAM inputs
+# The kit's antenna deck counts a driver that only a higher metal joins as protection of a gate; a stricter reading of
+# the deck does not, and on release 2.0's layout it marked one net into a tone bank's data input (u_bank_2's
+# port_b_data[12] into B_DIN[12], ratio 212.7 against 200). The router decides which layer reaches such a pin first,
+# so every signal net into an SRAM input, found by query, gets one sg13g2_antennanp beside its first macro pin, just
+# outside the macro's halo, which protects the pin on its own layer whatever the router does.
+set diode_master [[ord::get_db] findMaster $::antenna_diode]
+set diodes 0
+foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_master]] {
+    set halo [expr {[[$inst getMaster] getName] eq $::metric_master ? $::metric_halo : $::bank_halo}]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set protected 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $::antenna_diode} { set protected 1; break }
+        }
+        if {$protected} continue
+        lassign [$iterm getAvgXY] ok x y
+        set step [dbu [expr {$halo + 2.0}]]
+        set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $step : [$box yMax] + $step}]
+        set diode [odb::dbInst_create $block $diode_master sram_input_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+}
+puts "SRAM input diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
 global_route -congestion_report_file $::build_dir/reports/9_congestion.rpt -verbose
-set_wire_rc -signal -layer Metal3
 estimate_parasitics -global_routing
 stage_report 9_global_route_unrepaired
 
@@ -27,6 +61,7 @@ stage_report 9_global_route_unrepaired
 global_route -start_incremental
 repair_design -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+remove_rebuffer_chains global_routing
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/reports/9_congestion_repaired.rpt

@@ -107,13 +107,26 @@ set ::cts_buffer_distance 100
 set ::cts_leaf_buffer sg13g2_buf_4
 set ::cts_leaf_slew 0.15
 set ::cts_leaf_delay 0.03
-set ::sram_clock_advance 0.30
+# The SRAM clock pins are tapped this far (ns, slow corner) ahead of the register mean. At 7.5 ns a tone bank's read
+# (6.94 ns derated access, 0.40 ns register setup, 0.25 ns uncertainty) missed by 0.61 ns after placement with ideal
+# clocks (run M1); the macro inputs have 5.9 ns of setup slack and need 0.85 to 1.09 ns of hold, which the lead gives
+# back (the plan, *Speed grade*).
+set ::sram_clock_advance 0.90
 set ::clock_gate_master sg13g2_slgcp_1
 set ::gate_balance_tolerance 0.05
 set ::gate_delay_cell sg13g2_buf_2
 set ::gate_balance_rounds 4
+# Useful skew: the bank queues' gates take delay cells (gate_delay_cell) in front of their clock pins until the setup
+# slack into their registers reaches queue_slack_target (ns), while the slack out of them stays above queue_reserve,
+# at most queue_delay_max cells each. Their registers are left out of the register skew and reported on their own.
+set ::scheduled_gates {u_ingest.gen_queue*}
+set ::queue_slack_target 0.15
+set ::queue_reserve 1.0
+set ::queue_delay_max 6
 
 # Routing
 set ::signal_layers Metal2-Metal5
+# Diode beside each SRAM input net (flow/global_route.tcl)
+set ::antenna_diode sg13g2_antennanp
 set ::layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,7 +2,8 @@
 source flow/common.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set latency_max [expr {[info exists ::env(CLOCK_LATENCY_MAX)] ? $::env(CLOCK_LATENCY_MAX) : 3.0}]
-set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.40}]
+# Register skew: at most 5% of the 7.5 ns period (release 3.0)
+set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.375}]
 load_stage $stage 1
 
 # Parasitics from the routed wires, else from placement
@@ -11,8 +12,8 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+    source flow/spef.tcl
+    read_routed_parasitics $::build_dir/clock_report_parasitics
     puts "parasitics extracted from the routed wires of $stage"
 } else {
     estimate_parasitics -placement
@@ -27,8 +28,21 @@ if {![dict exists $found clk_core]} {
     puts "FAIL   clock_report           no register clocked by clk_core"
     exit 1
 }
+# The bank queues' registers are clocked late on purpose (useful skew placed by the tree stage) and are reported on
+# their own too; there must be some, else the flow's scheduling is gone.
+set scheduled [dict create]
+dict for {name flag} [scheduled_clock_pins] { dict set scheduled [string map {\\ ""} $name] 1 }
+if {![dict size $scheduled]} {
+    puts "FAIL   clock_report           no register below the scheduled gates $::scheduled_gates"
+    exit 1
+}
 set by_corner {}
+set scheduled_by_corner {}
 dict for {pin corners} [dict get $found clk_core] {
+    if {[dict exists $scheduled [string map {\\ ""} [get_full_name $pin]]]} {
+        dict for {corner seconds} $corners { dict lappend scheduled_by_corner $corner $seconds }
+        continue
+    }
     dict for {corner seconds} $corners { dict lappend by_corner $corner $seconds }
 }
 foreach corner {slow fast} {
@@ -68,6 +82,21 @@ foreach corner {slow fast} {
                 [expr {$arrival * 1e9}] [expr {($mean - $arrival) * 1e9}]]
         }
     }
+}
+
+# Scheduled registers against the register mean
+foreach corner {slow fast} {
+    if {![dict exists $by_corner $corner]} continue
+    if {![dict exists $scheduled_by_corner $corner]} {
+        puts "FAIL   clock_report           no arrival at the scheduled registers at the $corner corner"
+        incr failures
+        continue
+    }
+    set times [dict get $by_corner $corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late [lsort -real [dict get $scheduled_by_corner $corner]]
+    puts [format "       %-5s %d scheduled registers (bank queues), %.3f to %.3f ns after the register mean" $corner \
+        [llength $late] [expr {([lindex $late 0] - $mean) * 1e9}] [expr {([lindex $late end] - $mean) * 1e9}]]
 }
 
 exit [expr {$failures ? 1 : 0}]

@@ -3,7 +3,7 @@
 
 module fourstate_tb;
 
-  localparam real PERIOD_NS = 8.333;
+  localparam real PERIOD_NS = 7.5;  // clk_core of release 3.0
   localparam integer MIN_RESET = 4;
   localparam integer RUN_CYCLES = 400;
   localparam integer BEAT_START = 100;
