@@ -112,12 +112,18 @@ proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Whether a clock gate instance is one of the scheduled gates (settings.tcl)
+proc scheduled_gate {name} {
+    foreach pattern $::scheduled_gates { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
 # Clock pins of the registers that are clocked late on purpose: those below the scheduled gates (settings.tcl,
-# useful skew for the bank queues). Returns a dict keyed by "instance/CLK".
+# useful skew for the bank queues and the peak search). Returns a dict keyed by "instance/CLK".
 proc scheduled_clock_pins {} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::clock_gate_master || ![string match $::scheduled_gates [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $::clock_gate_master || ![scheduled_gate [$inst getName]]} continue
         set nets [list [[$inst findITerm GCLK] getNet]]
         while {[llength $nets]} {
             set net [lindex $nets 0]

@@ -204,14 +204,18 @@ read_sdc $::flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Bank queue clocks (useful skew)
+# Scheduled gates (useful skew)
 # The turn-back path from the framing pipeline's partial products through the rounding adders into the bank queues'
 # words is the longest logic path of the block. At 7.5 ns it missed by 0.22 ns after placement with ideal clocks
 # (run M1), and neither stage around it has room: the partial-product registers had 0.09 ns. The queues' words feed
-# only the bank ports' A registers through one multiplexer (4.9 ns of slack at placement). So each queue gate takes
-# delay cells in front of its clock pin until the worst setup slack into its registers reaches queue_slack_target,
-# while the worst slack out of them stays above queue_reserve. Release 2.0 added two such cells in the ECO stage; here
-# the tree stage places them, so that repair, routing and the tree's own checks see them, and the ECO stage adds none.
+# only the bank ports' A registers through one multiplexer (4.9 ns of slack at placement). The peak search's
+# threshold, the region's energy sum times its factor loaded into the bar at the search's start, missed by 0.57 ns
+# after the tree in trial T12 (a 32 x 8 product in one cycle); the peak search's own outputs are registered and read
+# by the control unit and the report unit only after the search is done. So each scheduled gate takes delay cells in
+# front of its clock pin until the worst setup slack into its registers reaches queue_slack_target, while the worst
+# slack out of them stays above queue_reserve. Release 2.0 added two such cells to the queue gates in the ECO stage;
+# here the tree stage places them, so that repair, routing and the tree's own checks see them, and the ECO stage adds
+# none.
 proc worst_register_slack {clock_pins pin_name} {
     set worst 1e9
     foreach name $clock_pins {
@@ -220,30 +224,61 @@ proc worst_register_slack {clock_pins pin_name} {
     }
     return $worst
 }
+
+# Worst setup slack of the paths from these registers to endpoints outside them: paths that end below the same gate
+# keep their slack when the gate's clock moves, so they do not limit the delay.
+proc worst_slack_out {clock_pins} {
+    set members [dict create]
+    set cells {}
+    foreach name $clock_pins {
+        dict set members [string map {\\ ""} [file dirname $name]] 1
+        lappend cells [get_cells [file dirname $name]]
+    }
+    set file $::build_dir/reports/8_cts_scheduled_paths.rpt
+    file mkdir [file dirname $file]
+    report_checks -from $cells -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format end > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\(\S+\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \((MET|VIOLATED)\)} $line -> endpoint slack]} continue
+        set owner [string map {\\ ""} [file dirname $endpoint]]
+        if {[dict exists $members $owner]} continue
+        return $slack
+    }
+    return 1e9
+}
 set queue_gates {}
 foreach gate [masters_named $::clock_gate_master] {
-    if {![string match $::scheduled_gates [$gate getName]]} continue
+    if {![scheduled_gate [$gate getName]]} continue
     lappend queue_gates [list $gate [gated_registers $gate]]
 }
-if {[llength $queue_gates] != 4} { error "[llength $queue_gates] bank queue gates, not four" }
+if {[llength $queue_gates] != 5} { error "[llength $queue_gates] scheduled gates, not five (four bank queues, peak)" }
+# A gate whose last delay cell gained less than 0.02 ns into its registers stops: its worst path into them starts
+# below the same gate, where the delay moves launch and capture alike.
 set queue_cells 0
+set last_into [dict create]
 for {set round 0} {$round < $::queue_delay_max} {incr round} {
     set changed 0
     foreach item $queue_gates {
         lassign $item gate pins
         set into [worst_register_slack $pins D]
-        set out [worst_register_slack $pins Q]
-        puts [format "queue round %d: %s: %.3f ns into its registers, %.3f ns out of them" $round [$gate getName] $into $out]
+        set out [worst_slack_out $pins]
+        puts [format "scheduled round %d: %s: %.3f ns into its registers, %.3f ns out of them" $round [$gate getName] \
+            $into $out]
+        set name [$gate getName]
+        if {[dict exists $last_into $name] && $into < [dict get $last_into $name] + 0.02} continue
+        dict set last_into $name $into
         if {$into >= $::queue_slack_target || $out < $::queue_reserve} continue
-        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name queue_delay \
-            -net_name queue_delay_net
+        insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name scheduled_delay \
+            -net_name scheduled_delay_net
         incr changed
         incr queue_cells
     }
     estimate_parasitics -placement
     if {!$changed} break
 }
-puts "bank queue clocks: $queue_cells delay cells in front of the four queue gates"
+puts "scheduled gates: $queue_cells delay cells in front of the four bank queue gates and the peak search's"
 detailed_placement
 estimate_parasitics -placement
 

@@ -116,13 +116,14 @@ set ::clock_gate_master sg13g2_slgcp_1
 set ::gate_balance_tolerance 0.05
 set ::gate_delay_cell sg13g2_buf_2
 set ::gate_balance_rounds 4
-# Useful skew: the bank queues' gates take delay cells (gate_delay_cell) in front of their clock pins until the setup
-# slack into their registers reaches queue_slack_target (ns), while the slack out of them stays above queue_reserve,
-# at most queue_delay_max cells each. Their registers are left out of the register skew and reported on their own.
-set ::scheduled_gates {u_ingest.gen_queue*}
+# Useful skew: the scheduled gates (the bank queues' and the peak search's) take delay cells (gate_delay_cell) in
+# front of their clock pins until the setup slack into their registers reaches queue_slack_target (ns), while the
+# slack out of them stays above queue_reserve, at most queue_delay_max cells each. Their registers are left out of the
+# register skew and reported on their own (the plan, *Speed grade*).
+set ::scheduled_gates {u_ingest.gen_queue* u_peak.u_clock_gate*}
 set ::queue_slack_target 0.15
 set ::queue_reserve 1.0
-set ::queue_delay_max 6
+set ::queue_delay_max 8
 
 # Routing
 set ::signal_layers Metal2-Metal5

@@ -28,8 +28,9 @@ if {![dict exists $found clk_core]} {
     puts "FAIL   clock_report           no register clocked by clk_core"
     exit 1
 }
-# The bank queues' registers are clocked late on purpose (useful skew placed by the tree stage) and are reported on
-# their own too; there must be some, else the flow's scheduling is gone.
+# The registers below the scheduled gates (the bank queues' and the peak search's) are clocked late on purpose
+# (useful skew placed by the tree stage) and are reported on their own too; there must be some, else the flow's
+# scheduling is gone.
 set scheduled [dict create]
 dict for {name flag} [scheduled_clock_pins] { dict set scheduled [string map {\\ ""} $name] 1 }
 if {![dict size $scheduled]} {
@@ -95,7 +96,7 @@ foreach corner {slow fast} {
     set times [dict get $by_corner $corner]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set late [lsort -real [dict get $scheduled_by_corner $corner]]
-    puts [format "       %-5s %d scheduled registers (bank queues), %.3f to %.3f ns after the register mean" $corner \
+    puts [format "       %-5s %d scheduled registers (bank queues, peak search), %.3f to %.3f ns after the register mean" $corner \
         [llength $late] [expr {([lindex $late 0] - $mean) * 1e9}] [expr {([lindex $late end] - $mean) * 1e9}]]
 }
 

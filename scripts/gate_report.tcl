@@ -5,7 +5,8 @@ source flow/common.tcl
 source flow/spef.tcl
 set shift [string match *shift.sdc $::flow_sdc]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
-set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.40}]
+# Register skew: at most 5% of the 7.5 ns period (release 3.0)
+set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.375}]
 
 if {$shift} {
     # Hold is judged as sign-off judges it: one corner in the session, with that corner's parasitics. With both corners
@@ -111,10 +112,14 @@ if {$shift} {
     exit [expr {$worst < 0 ? 1 : 0}]
 }
 
-# Register mean of the whole block, each corner
+# Register mean of the whole block, each corner. The registers below the scheduled gates are clocked late on purpose
+# (useful skew, the plan's *Speed grade*) and count neither in the mean nor in the skew; their gates' rows say so.
 set found [::clock_arrival::latencies [::clock_arrival::macros]]
+set scheduled [dict create]
+dict for {name flag} [scheduled_clock_pins] { dict set scheduled [string map {\\ ""} $name] 1 }
 set by_corner {}
 dict for {pin corners} [dict get $found clk_core] {
+    if {[dict exists $scheduled [string map {\\ ""} [get_full_name $pin]]]} continue
     dict for {corner seconds} $corners { dict lappend by_corner $corner $seconds }
 }
 foreach corner {slow fast} {
@@ -144,6 +149,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set last [tcl::mathfunc::max {*}$times]
         append row [format " %+8.3f %+8.3f      " [expr {$first - $mean($corner)}] [expr {$last - $mean($corner)}]]
     }
+    if {[scheduled_gate $name]} { append row " scheduled late" }
     puts $row
 }
 foreach corner {slow fast} {
