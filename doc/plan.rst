@@ -245,30 +245,17 @@ broadcast copies, peak search, the metric store and the report queue
 in the current pass, from the seed load to the end of the drain. The gates'
 test enable is ``scan_en``, so shift reaches every flop.
 
-The SRAM clock pins are tapped from the tree ahead of the registers. The read
-path from a tone bank to its output register leaves little room: with the
-macro's 6.86 ns at the slow corner and 5% derate (7.20 ns), 0.25 ns of
-uncertainty and 0.35 ns of setup, 0.53 ns remain for the wire and the enable
-mux. An SRAM clock 0.25 to 0.5 ns ahead of the register mean adds that much.
-The same lead helps the macro inputs, which need 0.85 to 1.09 ns of hold at
-the slow corner. Hold repair covers what the lead does not.
-
-The tone banks also bound any faster speed grade. A 133 MHz clock (7.5 ns)
-leaves 7.5 - 0.25 - 0.35 = 6.9 ns for the read after uncertainty and setup,
-below the macro's 6.86 ns with 5% derate (7.20 ns), even with the early SRAM
-clock. Such a grade would need a two-cycle bank read: the DOUT register
-samples two edges after the address, under a multicycle path of 2 from the
-macro that a proof must back (port B's address and read enable held for both
-cycles, and DOUT never sampled between). One port can then read only every
-other cycle, so keeping one tile a cycle needs a second read in flight on
-port A, which ingest now uses for its writes. The six-cycle tile latency from the bank address register to the
-accumulator must still hold, so the extra cycle has to come out of another
-stage, for example by merging the broadcast copies into the DOUT register.
-Release 2.0 does not build it.
+The SRAM clock pins are tapped from the tree ahead of the registers, by
+``sram_clock_advance`` (0.30 ns in releases 1.0 to 2.0, 0.90 ns since 3.0;
+section *Speed grade*). The lead gives the tone banks' read paths time and
+gives back the macro inputs' hold (0.85 to 1.09 ns at the slow corner); hold
+repair covers what the lead does not.
 
 The tree's targets are an insertion delay of at most 3.0 ns and a register
-skew of at most 0.40 ns at every corner, about 5% of the period, which
-``scripts/clock_report.tcl`` measures on the routed layout.
+skew of at most 5% of the period at every corner (0.40 ns up to release 2.0,
+0.375 ns at 7.5 ns), which ``scripts/clock_report.tcl`` measures on the routed
+layout. The bank queues' registers are clocked late on purpose (section
+*Speed grade*) and are reported on their own, outside the skew.
 
 The tree builder clocks each gate from its own estimate of the subtree below
 it, and that estimate can be off by more than a buffer. In run 3 the cancel
@@ -321,7 +308,7 @@ until the internal reset is released (interface specification,
 =======  ====================  =========  =======  ==================
 Mode     Clock (period, ns)    test_mode  scan_en  rst_n
 =======  ====================  =========  =======  ==================
-func     clk_core, 8.333       0          0        free, asynchronous
+func     clk_core, 7.5         0          0        free, asynchronous
 shift    clk_scan, 40          1          1        1
 capture  clk_scan, 40          1          0        free, timed
 =======  ====================  =========  =======  ==================
@@ -329,6 +316,142 @@ capture  clk_scan, 40          1          0        free, timed
 Scan uses mux-D flops (sg13g2_sdfrbp and sg13g2_sdfrbpq) in eight chains of
 equal length, swapped in before the power grid and stitched by location after
 global placement. No chain ends on the synchronizer's first stage.
+
+Speed grade
+-----------
+
+Release 3.0 runs ``clk_core`` at 7.5 ns (133 MHz) with the function, the
+macros, the outline, the pins and the power grid of release 2.0. The
+specification bounds the functional period at 8.333 ns, so 7.5 ns lies
+within it; the port budgets stay in nanoseconds (tone stream 3.3 ns, report
+stream 4.2 ns), and the uncertainties (0.25 ns setup, 0.05 ns hold) and the
+5% derates are unchanged.
+
+Measurement
+~~~~~~~~~~~
+
+Run M1 placed 2.0's RTL at 7.5 ns with nothing else changed (the flow of
+release 2.0, scan flops, clock gates, derates and uncertainty in, ideal
+clocks as at every placement; ``scripts/unit_slack.tcl``, record in the runs
+folder). Synthesis does not see the period: its netlist is byte-identical to
+run 13's. After the placement stage's own repair, 171 of 20,938 endpoints
+failed, with -42.1 ns in all:
+
+=============  ========  ========  =========  ========================================
+Unit           Failing   TNS (ns)  WNS (ns)   Worst path
+=============  ========  ========  =========  ========================================
+bank ports     96        -26.48    -0.609     tone bank read: 6.91 ns access (derated)
+                                              into ``b_rdata``
+CORDIC         17        -5.36     -0.843     35 rebuffer cells (3.98 ns) strung on a
+                                              3.9 ns path by setup repair
+ingest         48        -8.76     -0.222     partial products through the rounding
+                                              adders into a bank queue word, 39 logic
+                                              stages (5.93 ns)
+peak search    10        -1.48     -0.306     19 rebuffer cells (2.0 ns) on the
+                                              threshold path
+lane           0         0         +0.088     the one-cycle accumulate, 41 stages
+metric store   0         0         +0.094     energy sum
+cancel         0         0         +0.066     tile estimate word
+report         0         0         +0.066     report word
+=============  ========  ========  =========  ========================================
+
+From the macros' Liberty at the slow corner (``scripts/macro_timing.py``):
+a tone bank's access is 6.61 ns at 0.107 ns of clock slew and 5 fF (6.45 to
+6.86 ns over the tables), 6.94 ns with the 5% derate; the metric store's is
+5.18 ns (5.44 ns derated). Address and data inputs need -0.6 to -0.8 ns of
+setup and 0.85 to 0.98 ns of hold (0.17 to 1.38 ns over the tables), the
+enables 0.12 to 0.45 ns of setup and 0.38 to 0.41 ns of hold. With a
+sampling register's 0.40 ns of setup and 0.25 ns of uncertainty, a one-cycle
+bank read at 7.5 ns without a clock lead has -0.09 ns for the wire and the
+output buffer, and the metric store 1.41 ns. At placement every macro input
+had at least 5.86 ns of setup slack, and every path out of a tone bank's
+data outputs failed by 0.18 to 0.61 ns.
+
+Failing classes and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. **Tone bank reads.** Two ways fit 7.5 ns. A scheduled clock lead on the
+   macros costs their input paths what it gives the read: with 0.90 ns of
+   lead, the inputs keep about 5 ns of setup slack, and their 0.85 to
+   1.09 ns of hold need comes almost whole out of the lead instead of out of
+   hold buffers. The read then has 0.90 - 0.61 = +0.29 ns at placement, less
+   what the tree's spread and the wires take. A two-cycle read needs a
+   multicycle path of 2 backed by a proof (address and read enable held for
+   two cycles, DOUT never sampled between), halves port B's read rate, so
+   that one tile a cycle needs a second read on port A, which ingest uses for
+   its writes in every cycle of a tone beat, and its extra cycle must come out
+   of the six-cycle tile latency: the broadcast copies would have to merge
+   into the DOUT register, which the kit's fanout limit of 8 forbids for
+   ten lanes. We take the lead: ``sram_clock_advance`` 0.90 ns, expected
+   gain 0.90 ns on 96 endpoints, and fewer hold buffers at the macro inputs.
+#. **Rebuffer chains.** The CORDIC's and the peak search's misses are not
+   logic: setup repair strung 35 and 19 single buffers on side paths and then
+   failed on them, as it did at the tree stage in 2.0. Without the chains the
+   CORDIC's worst path is 3.9 ns. The placement and global-route stages now
+   take every rebuffer cell out after their repair and repair again by sizing
+   and pin swaps, as the tree stage did (expected: both units above +1 ns).
+#. **The turn-back path into the bank queues.** The partial-product
+   registers have only 0.09 ns of slack and the turn registers 1.25 ns, so
+   the rounding adders cannot move into the stage before; a register after
+   them would add a cycle to every bank write and move the slot hand-off. The
+   queue words' outputs, though, have 4.9 ns of slack (one multiplexer to the
+   bank ports' A registers). The queue gates therefore take their place in
+   the tree at the tree stage: delay cells in front of each queue gate's
+   clock pin until the setup slack into its registers reaches 0.15 ns, at
+   most six, while the slack out of them stays above 1.0 ns
+   (``flow/cts.tcl``). Paths out of the registers that end below the same
+   gate do not count, since the delay moves both ends, and a gate whose last
+   cell gained less than 0.02 ns stops. Release 2.0 put two such cells in at
+   the ECO stage; 3.0's ECO stage adds none. The queues' registers are
+   clocked late on purpose and are reported beside the register skew, not
+   in it.
+#. **The peak search's threshold.** At the search's start the bar loads the
+   region's energy sum times its factor, shifted by 12: a 32 x 8 product in
+   one cycle from the metric store's sum and the slot's factor. It passed at
+   placement (-0.13 ns after the rebuffer chains came out) but missed by
+   0.57 ns after the tree in trial T12, where the slots' registers came out
+   0.35 ns after the peak search's. A multicycle path of 2, or a register
+   for the product, would need both inputs to be stable in the cycle before
+   the start, held by an assertion or a proof; but the peak search's own
+   paths to other units have 3.2 ns of slack after the tree (run 13's tree
+   at 7.5 ns). Its gate is therefore a scheduled gate like the queue gates,
+   and the RTL stays as it is.
+#. **Tight paths.** The lanes' one-cycle accumulate (+0.088 ns), the metric
+   store's sum, the cancel unit's estimate word and the report word keep
+   their logic; the fixed latencies forbid a register in the accumulate, and
+   the stages' repair by sizing covers the rest.
+
+No RTL change is needed, so release 3.0's RTL is release 2.0's, frozen at
+commit 5592250 (section *Floorplan*); the bench, coverage and mutants are
+those of the 3.0 sign-off run. The two fixed latencies hold as before: a tile
+takes six cycles from the bank address register to the accumulator, and the
+accumulate closes in one cycle (section *Sweep and lane pipeline*), both
+proved on the RTL in ``tests/formal``. The four-user region's cycle count
+does not change with the period.
+
+Wire parasitics of the flow's estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.0 the flow estimated wires with the platform's values
+(2.07 and 2.49 ohm/um for signal and clock wires, 0.17 and 0.14 fF/um). On
+run 13's routed layout the kit's extraction gives about 0.44 ohm/um on
+Metal2 to Metal5 and 20 ohm per via, and 0.14 fF/um
+(``scripts/wire_rc_fit.py``, which writes ``flow/wire_rc.tcl`` from the DEF
+and the SPEF; resistance fits each net within 0.4%, capacitance within 21%
+at the median, since coupling varies). Since release 3.0 every estimate uses
+these values, each corner's capacitance scaled as its extraction is (slow
+1.12, fast 0.88).
+
+The probe that compared the tree stage's clock arrivals with the extraction
+(``scripts/clock_estimates.tcl``), and with it the clock report and the gate
+report, timed the extraction wrongly up to release 2.0: extracting within the
+session annotated an extraction corner that neither timing corner uses, so
+their wires had no capacitance. The 1.95 ns register mean of run 13 quoted in
+release 2.0 was that of ideal wires; read per corner, as the final stage and
+sign-off read it, the extraction gives 2.515 ns at slow, and the register
+skew 0.303 ns at slow and 0.139 ns at fast, where 2.0's record gave 0.294
+and 0.134 ns. All four scripts now read the extraction per corner
+(``read_routed_parasitics`` in ``flow/spef.tcl``).
 
 Size
 ----
