@@ -29,7 +29,8 @@ proc read_constraints {} {
 # a CORDIC path and 19 on a peak-search path after placement). The chains come out and setup is repaired once more by
 # sizing and pin swaps alone. remove_buffers with no names strips every buffer, the clock tree too, so it runs only on
 # a list. PARASITICS is placement or global_routing, as the stage estimates them. Returns the number of buffers
-# removed.
+# removed. The global-route stage does not call it: in trial T15 its rebuffer cells were no chains, taking them out
+# cost 0.6 ns of slack there, and the incremental routing that followed ended in congestion.
 proc remove_rebuffer_chains {{parasitics placement}} {
     set chains {}
     foreach cell [get_cells -quiet rebuffer*] { lappend chains [get_full_name $cell] }

@@ -140,9 +140,19 @@ for entry in "${cases[@]}"; do
     prove "$mutant" "$task" "$expect"
 done
 
+# The pipeline's two fixed latencies (plan, *Sweep and lane pipeline*); latency.sh runs its own planted faults, so the
+# self-test leaves it out.
+runs=${#cases[@]}
+if [ "$selftest" -eq 0 ]; then
+    runs=$((runs + 1))
+    if ! ./latency.sh "$output/latency"; then
+        failures=$((failures + 1))
+    fi
+fi
+
 if [ "$failures" -eq 0 ]; then
-    echo "formal: PASS, ${#cases[@]} runs in $((SECONDS - started)) s"
+    echo "formal: PASS, $runs runs in $((SECONDS - started)) s"
     exit 0
 fi
-echo "formal: FAIL, $failures of ${#cases[@]} runs"
+echo "formal: FAIL, $failures of $runs runs"
 exit 1
