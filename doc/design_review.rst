@@ -22,6 +22,10 @@ gate's enable by hand. No fault was found at the ports. C1 and C2 are that
 reading's results. The per-bank queue gates in ingest came after it, from
 the clock tree (C3), and had a second reading of their own.
 
+Release 3.0 (the 133 MHz grade) began from a reading of release 2.0's
+repository at be3c515, which raised four findings (D1 to D4). D5 came out of
+the work on D1, when the wire parasitics were fitted to the extraction.
+
 ====  ==============================================  ========  ==============================================  ==============================================
 Id    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ==============================================
@@ -119,4 +123,22 @@ C3    The bank write queues' registers sat behind     medium    Each bank queue'
       registers ranged from 0.18 ns early to 0.43 ns            free clock. Gates whose registers come out      reading co-simulated the new ingest against
       late, and the register skew was 0.73 ns                   late now move their clock pin up the tree.      1.1's.
       against the plan's 0.40 ns.
+D1    The tree stage balanced on placement            medium    The flow's estimates take wire R and C fitted   ``scripts/correlation.tcl`` on run 13 and on
+      parasitics that put the register mean at                  to the kit's extraction of run 13's layout      run 14 (record of release 3.0, correlation
+      2.65 ns, far from the routed layout, and the              (``flow/wire_rc.tcl``, by                       table): the tree stage's register mean within
+      ECO stage trimmed the routed tree with 56                 ``scripts/wire_rc_fit.py``), every corner's C   0.1 ns of the final extraction; the record
+      leaf buffers.                                             scaled as its extraction.                       counts what the ECO's balancer still did.
+D2    2.0's worst setup path, the turn-back path      medium    The queue gates take their delay cells at the   The tree stage's log (cells per gate, slack
+      into a bank queue, was held by two delay                  tree stage, sized by the slack into and out     into and out of the registers) and sign-off's
+      buffers that the ECO stage added.                         of their registers; the ECO stage adds none.    ``slack`` on run 14.
+D3    The stricter antenna deck marked                low       Every signal net into an SRAM input gets an     The stricter deck on run 14's final GDS (record
+      ``u_bank_2.port_b_data[12]`` into bank 2's                sg13g2_antennanp by its pin before global       of release 3.0).
+      ``B_DIN[12]`` at 212.7 against 200.                       routing.
+D4    Ten transparent clock gates and mutant 15 are   low       None in the design: they stay listed. Release   ``make mutant-tests`` (every gate held open,
+      caught only by the project's own tests.                   3.0 adds no gate.                               mutant 15) in run 14's ``make signoff``.
+D5    The clock report, the gate report and the       medium    ``read_routed_parasitics`` (``flow/spef.tcl``)  Run 13's layout measured again: register mean
+      clock estimates probe extracted within the                extracts, writes the SPEF and reads each        2.510 ns at slow (not 1.95), skew 0.270 and
+      session into a corner that neither timing                 corner's scaled copy, as the final stage and    0.124 ns; run 14's clock report.
+      corner uses, so they timed ideal wires: 2.0's             sign-off do.
+      insertion figures were 0.6 ns low.
 ====  ==============================================  ========  ==============================================  ==============================================

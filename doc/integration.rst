@@ -225,6 +225,41 @@ gates are held open by ``scan_en``. In capture mode (``test_mode`` high,
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and ``scan_out``
 has no meaning.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 133 MHz speed grade: ``clk_core`` at 7.5 ns, with release
+2.0's RTL (unchanged), function, macros, outline, pins, supply grid and
+spare-cell plan. The netlist and the layout are new, built by the whole flow
+from synthesis (plan, *Speed grade*). At the ports nothing changes but the
+period: every handshake, report and stall is 2.0's cycle for cycle, and the
+port budgets stay in nanoseconds (tone stream 3.3 ns, report stream 4.2 ns;
+the test ports' quarter period is now 1.875 ns).
+
+The top must take again the GDS, the netlist, both SPEF files, both Liberty
+models and the functional SDC view (now at 7.5 ns, with its own reference
+register). The LEF abstract and the pin list are built again in every run and
+compared by sign-off's rebuilt check with release 2.0's files.
+
+Inside the block, three things differ from 2.0 that the top sees in the views:
+
+* The SRAM clock pins are tapped about 0.9 ns or more ahead of the register
+  mean at the slow corner (2.0: 0.3 to 0.85 ns), for the tone banks' reads.
+* Two groups of registers are clocked late on purpose: the four bank queues'
+  and the peak search's (useful skew). Both are internal; no port path
+  starts or ends there.
+* The clock insertion figures of release 2.0 on this page were measured with
+  ideal wires (a fault of the clock report's extraction, fixed in 3.0); read
+  again from run 13's layout with its parasitics per corner, 2.0's insertion
+  is 2.390 to 2.659 ns at slow (mean 2.510 ns) and 1.000 to 1.123 ns at fast,
+  and its register skew 0.270 and 0.124 ns. The timing models and the SDC
+  view were never affected, since the views stage reads the SPEF per corner.
+
+Which grade the baseband takes: the 120 MHz baseband revision keeps release
+2.0, whose layout is signed off at 8.333 ns and draws less power at that
+clock; the 133 MHz revision takes release 3.0. Both are built from their own
+commits (README).
+
 Release 2.0
 -----------
 

@@ -5,7 +5,10 @@ The block takes the subcarrier demapper's tone stream on the ``tone_*`` ports an
 returns one report per detected ranging user, and one report at the end of
 every region, on the ``rpt_*`` ports. Both streams use valid/ready handshakes:
 a beat is transferred on a rising edge of ``clk`` at which valid and ready are
-both high. Everything runs on the one clock ``clk`` (``clk_core``, 120 MHz).
+both high. Everything runs on the one clock ``clk`` (``clk_core``, 133 MHz,
+7.5 ns, since release 3.0; 120 MHz up to release 2.0). Release 3.0 changes
+nothing at the ports but the clock's period: the same ports, beats, packets,
+reports, flow control and reset, and the same locked bench passes unchanged.
 Arithmetic details that the reports depend on are in the plan (section
 *Arithmetic*).
 

@@ -387,9 +387,12 @@ Failing classes and their fixes
 #. **Rebuffer chains.** The CORDIC's and the peak search's misses are not
    logic: setup repair strung 35 and 19 single buffers on side paths and then
    failed on them, as it did at the tree stage in 2.0. Without the chains the
-   CORDIC's worst path is 3.9 ns. The placement and global-route stages now
-   take every rebuffer cell out after their repair and repair again by sizing
-   and pin swaps, as the tree stage did (expected: both units above +1 ns).
+   CORDIC's worst path is 3.9 ns. The placement stage now takes every
+   rebuffer cell out after its repair and repairs again by sizing and pin
+   swaps, as the tree stage did (expected: both units near 0 or better; in
+   T12 the CORDIC came to -0.036 ns and the peak search to -0.129 ns). The
+   global-route stage keeps its rebuffer cells: in trial T15 they were no
+   chains, and taking them out cost 0.6 ns there.
 #. **The turn-back path into the bank queues.** The partial-product
    registers have only 0.09 ns of slack and the turn registers 1.25 ns, so
    the rounding adders cannot move into the stage before; a register after
