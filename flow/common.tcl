@@ -26,14 +26,44 @@ proc read_constraints {} {
 }
 
 # Setup repair can string dozens of rebuffer cells along a side path and then fail on it (at 7.5 ns, 35 in a row on
-# a CORDIC path and 19 on a peak-search path after placement). The chains come out and setup is repaired once more by
-# sizing and pin swaps alone. remove_buffers with no names strips every buffer, the clock tree too, so it runs only on
-# a list. PARASITICS is placement or global_routing, as the stage estimates them. Returns the number of buffers
-# removed. The global-route stage does not call it: in trial T15 its rebuffer cells were no chains, taking them out
-# cost 0.6 ns of slack there, and the incremental routing that followed ended in congestion.
+# a CORDIC path and 19 on a peak-search path after placement, 26 on a cancel path after global routing). A chain is a
+# run of at least three rebuffer cells in series, each driving the next one alone; those cells come out and setup is
+# repaired once more by sizing and pin swaps alone. Rebuffer cells outside chains stay: in trial T15 taking every one
+# out of the global-route stage cost 0.6 ns there. remove_buffers with no names strips every buffer, the clock tree
+# too, so it runs only on a list. PARASITICS is placement or global_routing, as the stage estimates them. Returns the
+# number of buffers removed.
+proc rebuffer_chain_cells {} {
+    set next [dict create]
+    set has_previous [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] } }
+        if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} continue
+        dict set next $name [[lindex $loads 0] getName]
+        dict set has_previous [[lindex $loads 0] getName] 1
+    }
+    set found {}
+    dict for {head following} $next {
+        if {[dict exists $has_previous $head]} continue
+        set run [list $head]
+        set cell $head
+        while {[dict exists $next $cell]} {
+            set cell [dict get $next $cell]
+            lappend run $cell
+        }
+        if {[llength $run] >= 3} { lappend found {*}$run }
+    }
+    return $found
+}
+
 proc remove_rebuffer_chains {{parasitics placement}} {
-    set chains {}
-    foreach cell [get_cells -quiet rebuffer*] { lappend chains [get_full_name $cell] }
+    set chains [rebuffer_chain_cells]
     if {[llength $chains]} {
         remove_buffers {*}$chains
         estimate_parasitics -$parasitics

@@ -61,6 +61,7 @@ stage_report 9_global_route_unrepaired
 global_route -start_incremental
 repair_design -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+remove_rebuffer_chains global_routing
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/reports/9_congestion_repaired.rpt
