@@ -174,3 +174,41 @@ proc scheduled_clock_pins {} {
     }
     return $found
 }
+
+# SRAM input slew
+# repair_design sees no slew limit at an SRAM input, but sign-off holds each one to its Liberty tables' range (0.595 ns
+# at the slow corner). In run 14, 52 of the 1,402 SRAM inputs came out above 0.40 ns, two above the range (0.672 ns at
+# the metric store's A_ADDR[4], driven by an sg13g2_sdfrbpq_1 over 300 um). Each such pin gets a buffer just outside
+# the macro's halo, by the pin, so that the long wire ends at the buffer's input and the pin sees the buffer's own
+# short stub. The inputs' paths have about 5 ns of setup slack. Returns the number of buffers.
+proc repair_sram_input_slew {} {
+    sta::worst_slack_cmd max
+    set slow [sta::find_scenes slow]
+    set added 0
+    foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_master]] {
+        set halo [expr {[[$inst getMaster] getName] eq $::metric_master ? $::metric_halo : $::bank_halo}]
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set vertex [lindex [$pin vertices] 0]
+            set slew 0.0
+            foreach edge {rise fall} {
+                set value [$vertex slew_scenes_string $edge $slow max 0 4]
+                if {$value ne "" && $value > $slew} { set slew $value }
+            }
+            if {$slew <= $::macro_input_slew} continue
+            lassign [$iterm getAvgXY] ok x y
+            set step [dbu [expr {$halo + 2.0}]]
+            set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $step : [$box yMax] + $step}]
+            insert_buffer -buffer_cell $::macro_input_buffer -load_pins $pin -location [list [um $x] [um $y]] \
+                -buffer_name sram_in_buffer -net_name sram_in_net
+            incr added
+        }
+    }
+    puts "SRAM input slew: $added inputs above $::macro_input_slew ns at slow got a buffer by their pin"
+    return $added
+}
+

@@ -73,6 +73,7 @@ source flow/clock_balance.tcl
 set hold_margin 0.03
 set setup_margin 0.15
 repair_design -cap_margin $::cap_margin
+repair_sram_input_slew
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -60,6 +60,7 @@ stage_report 9_global_route_unrepaired
 # routes here, before detailed routing fixes the wires.
 global_route -start_incremental
 repair_design -cap_margin $::cap_margin
+repair_sram_input_slew
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 remove_rebuffer_chains global_routing
 repair_timing -hold -hold_margin $::hold_margin

@@ -81,6 +81,10 @@ set ::macro_output_reach 150.0
 set ::macro_output_buffer sg13g2_buf_2
 # Percent of each pin's capacitance limit that electrical repair keeps free for the routed wire and the slow RC corner
 set ::cap_margin 25
+# The SRAM inputs' Liberty gives no slew limit, and sign-off holds a macro pin to its tables' range (0.595 ns). An
+# SRAM input whose slew at the slow corner exceeds this (ns) gets a buffer by its pin (repair_sram_input_slew).
+set ::macro_input_slew 0.40
+set ::macro_input_buffer sg13g2_buf_4
 
 # Spare cells
 # A grid of small clusters, for functional ECOs after release. Each cluster holds the gates of spare_mix with its own
