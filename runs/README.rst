@@ -82,6 +82,26 @@ T11       (l)       sign-off (m) +0.145     n/a         +0.035     n/a       n/a
 13        03c1f50   ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run13_release_2_0.rst``
 13        03c1f50   sign-off     +0.145     0.00        +0.035     n/a       0      879,708      ``run13_signoff.txt``
 13        f42f91d   release      +0.145     0.00        +0.035     n/a       0      879,708      ``run13_release.txt``
+M1        (n)       placement    -0.843     -42.08      n/a        n/a       n/a    n/a          ``m1_speed_measure.rst``
+T12       (o)       placement    -0.539     -24.70      n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+T12       (o)       CTS          -0.565     -4.03       n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+T12       (o)       global rt    stopped    n/a         n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+T13       (p)       CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+T14       (p)       CTS          stopped    n/a         n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+T15       2352b5c   CTS          -0.170     -0.57       +0.100     n/a       n/a    n/a          ``run16_release_3_0.rst``
+T15       2352b5c   global rt    -0.584     -24.3       n/a        stopped   n/a    n/a          ``run16_release_3_0.rst``
+T16       7dea7fa   global rt    -0.609     -22.21      +0.095     0         n/a    n/a          ``run16_release_3_0.rst``
+T16       7dea7fa   final        -0.219     -0.51       +0.083     n/a       0      n/a          ``run16_release_3_0.rst``
+14        7dea7fa   placement    -0.60      -31.42      n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+14        7dea7fa   CTS          -0.29      -0.78       +0.100     n/a       n/a    n/a          ``run16_release_3_0.rst``
+14        7dea7fa   global rt    -0.86      -19.45      +0.099     0         n/a    n/a          ``run16_release_3_0.rst``
+14        7dea7fa   final        -0.436     -1.25       +0.077     n/a       0      n/a          ``run16_release_3_0.rst``
+14        7dea7fa   ECO          -0.519     n/a         +0.082     n/a       0      n/a          ``run16_release_3_0.rst``
+15        e635510   placement    -0.60      -23.71      n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
+15        e635510   CTS          -0.12      -0.24       +0.100     n/a       n/a    n/a          ``run16_release_3_0.rst``
+15        e635510   global rt    -0.74      -22.47      +0.100     0         n/a    n/a          ``run16_release_3_0.rst``
+15        e635510   final        -0.08      -0.09       +0.093     n/a       0      n/a          ``run16_release_3_0.rst``
+15        e635510   ECO          stopped    n/a         n/a        n/a       n/a    n/a          ``run16_release_3_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -124,6 +144,16 @@ lost their parasitics; the row's hold figure reads without them.
 (equal to run 10's, as every stage before the ECO is), 4 threads.
 (m) Sign-off's ``clocks``, ``slack`` and ``electrical`` checks only
 (``--only``), on T11's layout.
+(n) Release 2.0's flow (be3c515) with the functional period at 7.5 ns in a
+scratch clone, synthesis and placement only; the row gives the worst unit
+(the CORDIC, a rebuffer chain) and the TNS over all units, ideal clocks.
+(o) The flow of 1052bb6 from the working tree before that commit (without
+the stage reports' clock line), on M1's synthesis; slack of the tree stage
+in the func mode's SDC, from ``scripts/unit_slack.tcl``. Stopped at global
+routing on recovery misses that exist only in the flow's SDC.
+(p) T12's placement with the tree stage of the working tree: T13 without
+the out-slack filter (the peak gate took no cell), T14 with recovery misses
+from ``rst_n``; both stopped in the tree stage.
 
 Cell counts by ``LANES``
 ------------------------

@@ -1,0 +1,117 @@
+Release 3.0: the 133 MHz speed grade
+====================================
+
+Release 3.0 closes the block again at ``clk_core`` = 7.5 ns with release 2.0's
+function, macros, outline, pins, power grid and spare-cell plan, under the
+same locked limits and the locked testbench. This record covers the
+measurement (run M1), the trials T12 to T15 and the sign-off run of the
+release; each run has a row in the run table (``runs/README.rst``).
+
+Measurement first
+-----------------
+
+Run M1 placed release 2.0's RTL and flow at 7.5 ns with nothing else changed;
+its record is ``m1_speed_measure.rst`` (table by unit, worst paths by stage,
+endpoint histogram, paths through the five macros, the macros' Liberty). In
+short: 171 of 20,938 endpoints failed after placement, TNS -42.1 ns. The
+classes and the fixes chosen are in the plan, section *Speed grade*:
+
+=====================  =========  ========  ==============================================
+Class                  WNS (ns)   Failing   Fix
+=====================  =========  ========  ==============================================
+tone bank reads        -0.609     96        clock lead on the macros, 0.30 -> 0.90 ns
+rebuffer chains        -0.843     27        chains removed after every stage's repair
+(CORDIC, peak)
+turn-back path into    -0.222     48        the queue gates' place in the tree: delay cells
+the bank queues                             at the tree stage, none at the ECO stage
+peak threshold         (-0.565)   (8)       found after T12's tree; the peak gate
+(after the tree)                            scheduled like the queue gates
+=====================  =========  ========  ==============================================
+
+Trials
+------
+
+All trials ran in one clone (``/work`` scratch, 8 threads) from the working
+tree, with M1's synthesis (byte-identical netlist, same stamp).
+
+T12, at the tree of 1052bb6's flow without the stage reports' clock line:
+placement with the fitted wire parasitics and the chain removal gave WNS
+-0.539 ns (the bank reads, which the tree's lead fixes), -0.101 for the
+turn-back path, -0.129 for the peak threshold, -0.036 for the CORDIC, 136
+failing endpoints, TNS -24.7 ns (``scripts/unit_slack.tcl``). The tree stage
+gave the SRAMs 1.1 to 2.1 ns of lead (bank reads +0.385 ns after it), and the
+queue gates six cells each. It then fought 3,400 recovery misses from
+``test_mode`` into the reset tree, a path that exists only in the flow's SDC
+(sign-off holds ``test_mode`` by case analysis in every mode), and was
+stopped at global routing. In func mode, after the tree, 38 endpoints failed:
+the peak threshold -0.565 ns, CORDIC -0.122, cancel -0.094, metric store
+-0.061, report -0.045, ingest's partial products -0.044.
+
+T13 (T12's placement, the flow's SDC cutting ``test_mode`` and ``scan_en``
+setup paths, the peak gate scheduled): stopped in the tree stage, because the
+peak gate's slack out of its registers read 0.976 ns with the paths back into
+its own registers counted, so it took no cell.
+
+T14 (the same with the out-slack of other units' endpoints only): stopped in
+the tree stage on 3,393 recovery misses from ``rst_n``, which reaches the
+reset tree through the synchronizer's test-mode bypass only.
+
+T15 (2352b5c's flow, T12's placement): the tree stage gave 34 delay cells to
+the five scheduled gates (six to eight each; the queue gates' slack into their
+registers rose from -0.43 to -0.32 ns up to +0.02 to +0.13 ns, the peak
+search's from -0.53 to -0.09 ns) and ended at WNS -0.17 ns, TNS -0.57 ns
+(flow SDC), with the registers' clock arrival at slow 2.507 ns mean and
+0.522 ns spread. At global route the unrepaired timing read -0.806 ns (563
+endpoints); repair reached -0.584 ns, and taking the stage's 690 rebuffer
+cells out then cost 0.6 ns, after which the incremental routing stopped on
+GRT-0116 (congestion).
+
+A probe on T15's tree database compared one path (into ``u_cordic.y[35]``)
+with placement and global-route parasitics: -0.170 and -0.802 ns, every stage
+10 to 30 ps slower at global route, with 1 to 2 fF more on each net. The
+global router's lengths on its cell grid give short nets more wire than the
+placement estimate and the extraction do. The clock arrivals agree between
+the two within 0.03 ns (below).
+
+T16 (7dea7fa's flow, T15's tree database): the global-route stage without the
+chain removal; unrepaired -0.806 ns, repaired -0.609 ns (147 endpoints, the
+CORDIC's ``y`` and the cancel unit's products), no overflow, no antenna
+violation by the router's count, 1,380 SRAM input diodes. Detailed routing
+converged (12,174, 2,319, 2,032, 23 and 0 violations). The final extraction
+read -0.219 ns: the worst path, into the cancel unit's products, ran through
+26 rebuffer cells in series that the global-route repair had strung (3 ns of
+the path). The ECO stage balanced the tree (42 leaf buffers, skew 0.483 to
+0.365 ns at slow) and ended its repair at -0.141 ns against the slow corner's
+parasitics; T16 was stopped during the ECO stage's routing, to free the
+cores for runs 14 and 15.
+
+Runs 14 to 16
+-------------
+
+Each is one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
+empty build folder, on 8 threads, from start to end.
+
+Run 14, at 7dea7fa (started 07:51): the flow of T16. Its global-route stage
+repaired to -0.819 ns, and the final extraction read -0.436 ns: the worst
+path, from the sweep's drain register into the metric store's energy sum,
+ran through 50 rebuffer cells in series that the global-route repair had
+strung, and the CORDIC's ``y`` paths missed by up to 0.19 ns. The ECO stage
+ended at -0.519 ns against the slow corner's parasitics, and its clock
+balancing left 0.464 ns of register skew at slow (26 leaf buffers; the latest
+registers, the sweep's ``chain_step``, stayed 0.31 ns after the mean).
+Run 14 was kept running as a rehearsal of the sign-off checks at 7.5 ns
+(below).
+
+Run 15, at e635510 (started 08:49): the chains, and only the chains, come out
+after the global-route repair too (95 cells there, 110 after placement). The
+tree stage gave the scheduled gates 22 delay cells. Global route repaired to
+-0.742 ns, and the final extraction read -0.08 ns (TNS -0.09 ns; the CORDIC's
+``y[35]``), hold +0.093 ns. A probe on its final database found two SRAM
+inputs above the macro tables' 0.595 ns of slew at slow (0.655 and 0.705 ns,
+``u_bank_1`` ``B_ADDR[2]`` and the metric store's ``A_ADDR[1]``), the fault
+that failed run 14's electrical check, which the ECO stage of e635510 does
+not repair. Run 15 was stopped at 10:02 in the ECO stage.
+
+Run 16, at cf67a36 (started 10:02): run 15's flow with the SRAM input buffers
+(``repair_sram_input_slew`` after the global-route and the ECO stage's
+electrical repair; on run 15's final database it placed 48).

@@ -5,8 +5,13 @@ our WiMAX base-station baseband, one per sector with two receive antennas. It
 takes the demapper's tone stream, sweeps all 256 ranging codes over a
 two-symbol region with ten code lanes, picks and cancels up to four users, and
 reports each user's code, timing and energy to the MAC. It is hardened flat on
-IHP SG13G2 at 120 MHz with four two-port tone banks and one single-port metric
-store, and goes to the baseband top as a hard block with its views.
+IHP SG13G2 with four two-port tone banks and one single-port metric store, and
+goes to the baseband top as a hard block with its views.
+
+Two speed grades: release 2.0 (commit f42f91d) is signed off at 120 MHz
+(8.333 ns) and is the released block. Release 3.0, the 133 MHz grade
+(7.5 ns), is work in progress on `main`: its flow is in, and it is not yet
+signed off (section *Release 3.0*).
 
 ![Routed layout of release 2.0 from run 13](runs/run13_final.png)
 
@@ -34,7 +39,7 @@ Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
 | Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.035 ns | +0.032 ns | sign-off `slack`, all modes |
 | Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
 | Slew, capacitance, fanout, port buffers | within limits | met; clock slew 146 ps against 150 ps at typical | met | sign-off `electrical`, `clocks` |
-| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 1.794 to 2.088 ns at slow; skew 0.294 ns at slow, 0.134 ns at fast (sign-off's own figure 0.303 ns) | 1.401 to 1.746 ns; 0.345 and 0.154 ns | own clock report |
+| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 2.390 to 2.659 ns at slow; skew 0.270 ns at slow, 0.124 ns at fast (sign-off's own figure 0.303 ns) (a) | 1.401 to 1.746 ns; 0.345 and 0.154 ns (a) | own clock report |
 | Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
 | Starting utilization | 46%, within a point | 45.4% (48.8% routed) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
 | Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,300 placed cells, 50,117 logic cells, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
@@ -44,6 +49,58 @@ Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
 | DRC and LVS | clean, the kit's extra rules included | clean, the kit's 862 rules in KLayout | clean | sign-off `drc`, `lvs` |
 | Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `runs/run13_signoff.txt` |
+
+(a) Up to release 2.0 the clock report timed the extraction with ideal
+wires (design review D5). Run 13's figures in this row were taken again with
+3.0's clock report, which reads the extraction per corner and leaves the
+scheduled registers (bank queues, peak search) out of the skew; its record
+gave 1.794 to 2.088 ns and 0.294 and 0.134 ns. Run 9's figures are as
+recorded then, with ideal wires.
+
+## Release 3.0 (in progress, not signed off)
+
+Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
+2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
+under the same locked limits and the locked testbench (plan, *Speed grade*;
+record `runs/run16_release_3_0.rst`; the measurement before any change in
+`runs/m1_speed_measure.rst`). The 120 MHz baseband revision keeps release
+2.0; the 133 MHz revision is to take release 3.0 once it is signed off.
+
+What changed, all in the flow and the constraints (the RTL is 2.0's):
+
+- The period: `constraints/func.sdc` and `design.json` at 7.5 ns. The port
+  budgets stay in nanoseconds; the test ports' quarter period is 1.875 ns.
+- Wire parasitics: every estimate (placement, tree, global route) uses R and
+  C fitted to the kit's extraction of run 13's layout (`flow/wire_rc.tcl`,
+  written by `scripts/wire_rc_fit.py`). The tree stage's register mean on run
+  13 then lies within 0.01 ns of the final extraction (the platform's values:
+  0.13 ns).
+- The tone banks' reads (6.94 ns of derated access) take a 0.90 ns clock lead
+  on the macros (0.30 ns in 2.0), chosen over a two-cycle read with figures
+  in the plan.
+- Scheduled gates: the four bank queue gates and the peak search's gate take
+  delay cells at the tree stage, sized by the slack into and out of their
+  registers (useful skew for the turn-back path and the peak threshold); the
+  ECO stage no longer adds the queue gates' two delay buffers.
+- Rebuffer chains (runs of three or more rebuffer cells in series, up to 50
+  in run 14) come out after the placement, tree and global-route repair.
+- Every signal net into an SRAM input gets an antenna diode by its pin, and
+  SRAM inputs slower than 0.40 ns get a buffer by their pin (cf67a36).
+- The flow's SDC cuts the setup paths of `test_mode`, `scan_en` and `rst_n`,
+  which exist only with the test-mode bypass that sign-off times at 40 ns.
+- The clock report, the gate report and the probes read the extraction per
+  corner (up to 2.0 they timed ideal wires, design review D5); the skew limit
+  is 0.375 ns (5% of 7.5 ns) without the scheduled registers.
+- Proofs of the two fixed latencies (six cycles from the bank address
+  register to the accumulator, the accumulate in one cycle) in
+  `tests/formal/latency.sh`.
+
+Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
+failing endpoints, -42.1 ns), trials T12 to T16, run 14 at 7dea7fa (sign-off
+failed: setup -0.572 ns through a 50-cell rebuffer chain, and the SRAM input
+slew), run 15 at e635510 (stopped in the ECO stage when its final database
+showed the SRAM input slew fault; its final extraction read -0.08 ns), and
+run 16 at cf67a36, started at 10:02 and not finished when this was written.
 
 ## Release 2.0
 
@@ -91,10 +148,12 @@ after it are flow changes only.
 Release 2.0 is commit f42f91d: the flow of 03c1f50, with run 13's views
 committed at 6632a82 and named under `[[rebuilt]]`, and run 13's record of
 figures (`runs/signoff.csv`). Sign-off's command and every own check pass on
-its layout (run 13, below). Later commits change records and documents only.
-To rebuild it, with the tools below on the PATH:
+its layout (run 13, below). The commits after it up to be3c515 change
+records and documents only; release 3.0's work follows. To rebuild release
+2.0, with the tools below on the PATH:
 
 ```
+git checkout f42f91d
 make signoff      # synthesis to GDS, views, sign-off and our own checks (about three hours on 8 threads)
 make release      # sign-off's release bars on the same layout
 ```
@@ -147,7 +206,8 @@ exited 0: the floorplan check on the routed layout (pins, macros, halos,
 8 x 640 scan chains, layers, supplies, the 540 spare cells with none wired),
 the Liberty model check (within 0.8 ps of the block), the clock report
 (register skew 0.294 ns at slow and 0.134 ns at fast, insertion at most
-2.088 ns), the gate report (every enable's setup, the subtrees, and the gated
+2.088 ns, all with ideal wires as note (a) says; 0.270 and 0.124 ns, at most
+2.659 ns, read again per corner), the gate report (every enable's setup, the subtrees, and the gated
 registers' scan-shift hold, +0.035 ns at fast), the cells by unit, the scan
 shift through all eight chains of the final netlist, the four-state
 start-up, the mutant tests (survivor 93, mutant 15, the 24 held-open gates),
@@ -170,6 +230,19 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
+- Release 3.0 (7.5 ns) is not signed off. Run 14 failed sign-off's `slack`
+  (-0.572 ns, a 50-cell rebuffer chain into the metric store's energy sum,
+  and the CORDIC's `y` paths) and `electrical` (two SRAM inputs above the
+  macro tables' 0.595 ns of slew); every other check that had ended when
+  this was written passed, `power` (44.28 mW, about 54,710 nJ on the
+  workload at 7.5 ns), `gatesim` (the locked bench on both netlists at
+  7.5 ns), `lvs`, `ir` and `mutants` among them. Its ECO left 0.464 ns of
+  register skew at slow, over the 0.375 ns target: the latest registers sit
+  under a deep branch of the free clock's tree that no delay buffer of the
+  balancer's can shorten. Run 16 carries the fixes for the first two.
+- The global-route stage reads data paths 0.6 to 0.7 ns worse than the tree
+  stage and the final extraction (T15 probe: 1 to 2 fF more on each short
+  net from the router's cell grid); its repair works against that margin.
 - Setup slack is +0.145 ns, 0.018 ns below 1.1's +0.163 ns. The worst path is
   now the turn-back path from the framing pipeline's products into a bank
   queue's words, which crosses from a deep gated tree into a shallow one; the
@@ -219,10 +292,14 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make power-units` | power by unit from the sign-off run's power table, in `build/rcd/reports/power_units.rst` |
 | `make idle-power` | `signoff run signoff/rcd_idle.toml --only power`, then the mean power of a frame with one region (`WORKLOAD_REGIONS` is the number of regions in the workload case) in `build/rcd/reports/frame_power.rst` and the idle power by unit in `build/rcd/reports/idle_units.rst` |
 | `make release` | `signoff run --release` on the built layout |
-| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs, the mutant tests (survivor 93 and every clock gate held open), the B7 case on 1.0's CORDIC, each own check on a planted fault, and the base layers of the final GDS against the metal ECO's |
+| `make formal`, `make mutant-tests`, `make b7-test`, `make own-checks`, `make gds-compare` | the formal proofs (with the two fixed latencies of the sweep and lane pipeline and their planted faults), the mutant tests (survivor 93 and every clock gate held open), the B7 case on 1.0's CORDIC, each own check on a planted fault, and the base layers of the final GDS against the metal ECO's |
 | `make gate-check` | the clock gate check from power-up in a four-state simulation, quiet there, and firing once its guard against unknown enables is taken out |
 | `make report-proof` | SBY proof that the report queue equals release 1.1's at the ports while `rpt_valid` is high (about ten minutes, outside CI), and its self-test |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
+| `CHECK_STAGE=... openroad -no_init -exit scripts/unit_slack.tcl` | setup slack of a stage's database by unit, each unit's worst path, the endpoint histogram and the paths through the five macros; `scripts/unit_slack_record.py` writes its record (run M1) |
+| `CHECK_STAGE=... PARASITICS=... openroad -no_init -exit scripts/correlation.tcl` | the registers' clock arrival and the worst slack of a stage with the parasitics of its kind (placement, global route, extraction), one row of the correlation table |
+| `$PYTHON_EXE scripts/wire_rc_fit.py` | fits `flow/wire_rc.tcl` to a routed DEF and its SPEF; `--selftest` shows it fail on bad inputs |
+| `python3 scripts/macro_timing.py` | the macros' access, setup and hold from the kit's Liberty, and what a one-cycle read leaves at a period |
 
 `build/` is made by the flow and never committed.
 
@@ -230,7 +307,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `doc/plan.rst`: the specification, with the arithmetic, pipeline, size, floorplan, spare cells, clocking and power.
 - `doc/interface.rst`: ports, beats, packets, framing, reports, flow control and reset.
-- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, releases 2.0 and 1.1 and errata for the baseband top.
+- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, releases 3.0 (in progress), 2.0 and 1.1 and errata for the baseband top.
 - `doc/design_review.rst`: the review of the plan and its fixes.
 - `runs/`: the run table and a record of each run; `views/`: the committed hand-off views.
 - `tests/cases`, `tests/b7`, `tests/formal`, `tests/mutants`, `tests/gate_check`, `tests/own_checks`: bench cases and the idle case, the B7 test, formal proofs, mutant tests, the gate check from power-up, planted faults for our own checks.
