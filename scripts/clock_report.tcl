@@ -59,7 +59,7 @@ foreach corner {slow fast} {
     set skew [expr {$high - $low}]
     set ok [expr {$high <= $latency_max && $skew <= $skew_max}]
     if {!$ok} { incr failures }
-    puts [format "%-6s clock_%-16s %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (limits %.2f, %.2f)" \
+    puts [format "%-6s clock_%-16s %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (limits %.2f, %.3f)" \
         [expr {$ok ? "PASS" : "FAIL"}] $corner [llength $times] $low $high $mean $skew $latency_max $skew_max]
 }
 

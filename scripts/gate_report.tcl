@@ -155,7 +155,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 foreach corner {slow fast} {
     set skew [expr {$high($corner) - $low($corner)}]
     if {$skew > $skew_max} { incr failures }
-    puts [format "%-6s %s register skew %.3f ns (limit %.2f)" [expr {$skew <= $skew_max ? "PASS" : "FAIL"}] $corner $skew $skew_max]
+    puts [format "%-6s %s register skew %.3f ns (limit %.3f)" [expr {$skew <= $skew_max ? "PASS" : "FAIL"}] $corner $skew $skew_max]
 }
 
 exit [expr {$failures ? 1 : 0}]
