@@ -432,6 +432,20 @@ accumulate closes in one cycle (section *Sweep and lane pipeline*), both
 proved on the RTL in ``tests/formal``. The four-user region's cycle count
 does not change with the period.
 
+Where release 3.0 stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14, the first whole run at 7.5 ns, passed every sign-off check but
+``slack`` and ``electrical``: a rebuffer chain of 50 cells that the
+global-route repair had strung (-0.572 ns), and two SRAM inputs above the
+macro tables' 0.595 ns of slew. Its workload power is 44.28 mW and its
+workload energy 54,711 nJ, 1.2% below release 2.0's, so the speed grade costs
+no energy so far. The flow now takes chains out after every estimate-based
+repair and buffers slow SRAM inputs by their pins (run 16). The register
+skew at slow (0.447 ns in run 14, target 0.375 ns) is open: the late
+registers hang on the free clock's tree, which neither balancing step
+reaches. The record of release 3.0 in the runs folder follows each run.
+
 Wire parasitics of the flow's estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -99,8 +99,45 @@ strung, and the CORDIC's ``y`` paths missed by up to 0.19 ns. The ECO stage
 ended at -0.519 ns against the slow corner's parasitics, and its clock
 balancing left 0.464 ns of register skew at slow (26 leaf buffers; the latest
 registers, the sweep's ``chain_step``, stayed 0.31 ns after the mean).
-Run 14 was kept running as a rehearsal of the sign-off checks at 7.5 ns
-(below).
+Run 14 was kept running as a rehearsal of the sign-off checks at 7.5 ns. It
+ended in
+
+::
+
+    SIGNOFF FAIL rcd (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
+
+``slack``: -0.572 ns at slow in func mode (the chain above), 14 of 10,596
+endpoints; hold +0.084 ns. ``electrical``: two SRAM inputs above the macro
+tables' 0.595 ns of slew at slow, 0.672 ns at the metric store's
+``A_ADDR[4]`` (an sg13g2_sdfrbpq_1 driving 79 fF over 300 um) and 0.599 ns at
+``u_bank_0`` ``B_DIN[11]``; 52 of the 1,402 SRAM inputs were above 0.40 ns.
+Every other check passed: ``drc`` (the kit's rules with the extra ones, with
+the 1,380 SRAM input diodes), ``lvs``, ``gatesim`` (the locked bench on both
+netlists at 7.5 ns), ``power`` (44.28 mW, ``workload_energy_nj`` 54,711 nJ,
+1.2% below release 2.0's 55,398), ``goals`` (with the new energy goal),
+``ir`` (0.045%), ``clocks``, ``mutants``, ``coverage``. Sign-off's own
+figures: clock slew 136 ps at typical, clock skew 0.977 ns (the scheduled
+registers included), port skew 0.809 ns, 62,923 placed cells, 896,696 um2.
+Its own checks failed three: the floorplan check's ``check_setup`` (the
+flow's SDC cut every setup path from ``rst_n``, which left the
+synchronizer's first stage unconstrained; fixed in 415b725), and the clock
+report and the gate report on the register skew at slow (0.447 ns against
+0.375). The fast skew, the Liberty models (within 0.8 ps), the held-open
+gates (24 caught) and the rest passed. ``make idle-power`` stopped: the idle
+case's window, set in ns at 8.333 ns, lay beyond the 7.5 ns run (fixed in
+f845383, in cycles). Run with the fixed window on run 14's layout
+(``signoff run signoff/rcd_idle.toml --only power`` at f845383), the idle
+power is 6.337 mW (target 6.72 mW, 2.0: 5.76 mW), and the frame figure
+7.509 mW (2.0: 6.95 mW; ``scripts/frame_power.py``, eight regions).
+
+The late registers of run 14 (``scripts/clock_report.tcl`` counts 4,811
+without the scheduled ones, mean 2.484 ns at slow) all hang on the free
+clock's register tree (``clk_regs``): 17 of its sg13g2_buf_4 leaves stand
+0.21 to 0.33 ns after the mean, under parent buffers that drive up to 208 fF
+(``clkbuf_4_13_1_clk_regs``, 0.197 ns). The tree stage saw the same spread
+(0.576 ns), but its balancing moves whole gated subtrees and the ECO's
+balancer only adds leaf buffers to early registers or removes delay
+buffers; neither reaches late leaves of the ungated tree.
 
 Run 15, at e635510 (started 08:49): the chains, and only the chains, come out
 after the global-route repair too (95 cells there, 110 after placement). The
@@ -115,3 +152,45 @@ not repair. Run 15 was stopped at 10:02 in the ECO stage.
 Run 16, at cf67a36 (started 10:02): run 15's flow with the SRAM input buffers
 (``repair_sram_input_slew`` after the global-route and the ECO stage's
 electrical repair; on run 15's final database it placed 48).
+
+Correlation of the stages' parasitics
+-------------------------------------
+
+The registers' clock arrival at slow and fast (mean and spread, the SRAM clock
+pins and the scheduled registers left out) and the worst setup and hold slack
+of the func mode, at each stage with the parasitics that the flow used there.
+Run 13's rows come from ``scripts/correlation.tcl`` on run 13's databases at
+its own period (8.333 ns, func mode SDC), with the platform's wire values (as
+run 13 had them) and with 3.0's fitted ones; the global-route row routes run
+13's tree-stage database globally as the stage does, before its repair. Run
+14's rows come from its stage reports (flow SDC, at 7.5 ns) and, for the final
+row, from ``scripts/correlation.tcl`` on its final database (func mode SDC),
+which read the same setup slack as sign-off (-0.572 ns). The 12_final row is
+the final stage's own extraction, read at nominal for both corners.
+
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+Run, stage         Parasitics      Slow mean    Slow spread   Fast mean    Fast spread   Setup     Hold
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+13, tree           placement, 2.0  2.643        0.482         1.265        0.332         -0.208    +0.100
+13, tree           placement, 3.0  2.510        0.440         1.045        0.199         -0.116    -0.050
+13, global route   router, 2.0     2.614        0.476         1.164        0.224         -1.019    -0.022
+13, global route   router, 3.0     2.543        0.472         1.072        0.201         -0.785    -0.040
+13, final          extraction      2.509        0.270         1.059        0.124         +0.145    +0.035
+14, tree           placement, 3.0  2.493        0.576         1.035        0.202         -0.29     +0.100
+14, global route   router, 3.0     2.522        0.571         1.059        0.213         -0.86     +0.099
+14, 12_final       extraction      2.425        0.567         1.044        0.242         -0.436    +0.077
+14, final (ECO)    extraction      2.484        0.447         1.044        0.172         -0.572    +0.084
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+
+With the fitted values the tree stage's register mean lies within 0.01 ns
+(run 13) and 0.01 ns (run 14) of the final extraction, against 0.13 ns with
+the platform's; the global-route estimate lies within 0.04 ns. The spread
+does not correlate as well: the tree stage saw 0.44 to 0.58 ns where the
+routed layout had 0.27 to 0.57 ns before the ECO's balancing, because the
+estimate cannot see which registers the tree builder hung a level too high.
+The ECO's balancer (``flow/clock_balance.tcl``) still trims the routed tree:
+in run 14 it added 26 leaf buffers and took out no delay buffer (skew 0.600 to
+0.464 ns at slow against the slow corner's parasitics). Setup reads 0.6 to
+0.7 ns worse at global route than at the tree stage, and recovers at the
+extraction (probe of T15: every net 1 to 2 fF heavier on the router's cell
+grid); that gap remains.

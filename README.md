@@ -95,6 +95,30 @@ What changed, all in the flow and the constraints (the RTL is 2.0's):
   register to the accumulator, the accumulate in one cycle) in
   `tests/formal/latency.sh`.
 
+Release 3.0's targets against run 14, the first whole run at 7.5 ns (commit
+7dea7fa; `runs/run14_signoff.txt`), beside release 2.0's run 13:
+
+| Target | Release 3.0 target | Run 14 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
+|---|---|---|---|---|
+| Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 8.333 ns | sign-off `sdc` |
+| Setup, slow corner with OCV | slack >= 0 in every mode | -0.572 ns (missed: a 50-cell rebuffer chain into the metric store's sum; CORDIC `y` -0.19 ns) | +0.145 ns | sign-off `slack` |
+| Hold, slow and fast | slack >= 0 in every mode | +0.084 ns | +0.035 ns | sign-off `slack` |
+| Slew, capacitance, fanout | within limits | missed: two SRAM inputs at 0.672 and 0.599 ns against the tables' 0.595 ns | met | sign-off `electrical` |
+| Register skew, slow / fast | at most 0.375 ns | 0.447 ns (missed) / 0.172 ns | 0.270 / 0.124 ns | own clock report |
+| Clock insertion | at most 3.0 ns | 2.368 to 2.815 ns at slow | 2.390 to 2.659 ns | own clock report |
+| Clock slew at typical | at most 150 ps | 136 ps | 146 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,711 nJ | 55,398 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.28 mW | 40.35 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | 6.337 mW (run at f845383's window) | 5.76 mW | `signoff/rcd_idle.toml` |
+| Frame figure | given | 7.509 mW | 6.95 mW | `scripts/frame_power.py` |
+| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| IR drop | within 3% per rail | 0.045% | 0.042% / 0.044% | sign-off `ir` |
+| DRC and LVS | clean, the kit's extra rules included | clean | clean | sign-off `drc`, `lvs` |
+| Outline, pins | 2.0's, fixed | 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's | same | sign-off `goals`, `rebuilt` |
+| Size | about 62,000 placed cells | 62,923 placed cells, 896,696 um2 | 60,300, 879,708 um2 | sign-off `size` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed `slack`, `electrical` | SIGNOFF PASS, 30 passed | `runs/run14_signoff.txt` |
+
 Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T16, run 14 at 7dea7fa (sign-off
 failed: setup -0.572 ns through a 50-cell rebuffer chain, and the SRAM input
