@@ -151,7 +151,27 @@ not repair. Run 15 was stopped at 10:02 in the ECO stage.
 
 Run 16, at cf67a36 (started 10:02): run 15's flow with the SRAM input buffers
 (``repair_sram_input_slew`` after the global-route and the ECO stage's
-electrical repair; on run 15's final database it placed 48).
+electrical repair; on run 15's final database it placed 48). Its stages
+repeated run 15's exactly up to global routing, where 59 SRAM inputs got a
+buffer (9 more in the ECO stage). The final extraction read -0.08 ns (the
+CORDIC), hold +0.089 ns. The ECO stage balanced the tree (30 leaf buffers,
+skew 0.611 to 0.475 ns at slow, the latest registers again on the free
+clock's tree) and ended its repair at -0.163 ns against the slow corner's
+parasitics. The views were built at 11:39. Sign-off's ``electrical`` check
+passed (28 of 28): the SRAM input buffers cured run 14's slew misses. Its
+``slack`` check failed:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.32578 ns (at least 0), u_cordic.shift[0]$_DFFE_PN0P_/Q to
+    u_cordic.y[35]$_DFFE_PN0P_/D; 34 of 10596 endpoints miss, by 2.429 ns in all
+
+The worst path is the CORDIC's iteration: the shift count's register drives
+the barrel shifter's selects through two buffers and an sg13g2_o21ai_1 with
+0.45 ns of slew, and the 36-bit add then ripples through about 36 levels of
+nand2 and nand3 (4.2 ns of the path's 6.8 ns). Repair by sizing does not
+shorten a ripple adder. The rest of run 16's sign-off was still running when
+this record was written (below, *Not met*).
 
 Correlation of the stages' parasitics
 -------------------------------------
@@ -194,3 +214,40 @@ in run 14 it added 26 leaf buffers and took out no delay buffer (skew 0.600 to
 0.7 ns worse at global route than at the tree stage, and recovers at the
 extraction (probe of T15: every net 1 to 2 fF heavier on the router's cell
 grid); that gap remains.
+
+The stricter antenna deck
+-------------------------
+
+The kit's antenna deck, made stricter as the sign-off tool's closing notes
+give it for IHP (a driver that only a higher metal joins no longer counts),
+was run by hand with KLayout on run 14's final GDS (22 minutes): no marker in
+any of its 32 rule categories. On run 13's GDS the same copy of the deck had
+marked one net, ``u_bank_2.port_b_data[12]`` into ``B_DIN[12]`` (ratio 212.7
+against 200, 10 markers). Run 14 has the diode by each SRAM input that the
+global-route stage now places (1,380 of them, design review D3).
+
+Not met, and what comes next
+----------------------------
+
+* Release 3.0 is not signed off. Two whole runs were made at 7.5 ns (runs
+  14 and 16); run 16 misses setup by 0.326 ns on the CORDIC's iteration, an
+  internal path of one gated unit (no clock offset helps it). The next step
+  is a restructured CORDIC adder (for example a carry-select split of the
+  36-bit additions, or the default ABC script for that unit), which changes
+  the RTL or the synthesis of one unit and needs the bench, coverage and
+  mutants again; a CORDIC that iterates every other cycle would also fit the
+  region's cycle budget (about 20 more cycles a user), under a multicycle path
+  that a proof must back.
+* The register skew at slow (0.447 ns in run 14, 0.475 ns at run 16's ECO)
+  is over the 0.375 ns target: the latest registers hang on the free clock's
+  register tree, which neither the tree stage's gate balancing nor the ECO's
+  balancer reaches. The own clock report and gate report fail on it.
+* Runs 14 to 16 ran with the flow SDC that cut every setup path from
+  ``rst_n``, so their floorplan check fails ``check_setup`` (fixed in
+  415b725), and with the idle window of 8.333 ns, so their ``make idle-power``
+  stops (fixed in f845383).
+* The global-route estimate reads setup 0.6 to 0.7 ns worse than the tree
+  stage and the extraction; its repair works against that.
+* Three well-founded attempts are not yet made, so no slower grade is
+  released in place of 7.5 ns.
+

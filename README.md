@@ -124,7 +124,10 @@ failing endpoints, -42.1 ns), trials T12 to T16, run 14 at 7dea7fa (sign-off
 failed: setup -0.572 ns through a 50-cell rebuffer chain, and the SRAM input
 slew), run 15 at e635510 (stopped in the ECO stage when its final database
 showed the SRAM input slew fault; its final extraction read -0.08 ns), and
-run 16 at cf67a36, started at 10:02 and not finished when this was written.
+run 16 at cf67a36 (started 10:02): its sign-off passed `electrical` and
+failed `slack` at -0.326 ns on the CORDIC's iteration (a 36-bit ripple add
+behind the barrel shifter); its other checks were still running when this
+was written. Run 16's layout is `runs/run16_final.png`.
 
 ## Release 2.0
 
@@ -241,10 +244,13 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at 9b3fd6a, the records' commit, in 1,161 s (19.4
-minutes on 8 threads) with an empty HOME on this machine, and before that at
-03c1f50, run 13's commit, in 1,355 s on 4 threads. The commits after
-9b3fd6a change documents and records only.
+CI: `.ci/run` passed at 415b725, release 3.0's flow with the latency
+proofs, in 1,507 s (25 minutes on 4 threads) with an empty HOME on this
+machine; it had failed at 5766916 on the floorplan check's `check_setup`,
+which 415b725 fixed. The commits after 415b725 change the idle window and
+the skew reports' print format, which CI does not run, and documents and
+records. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
 register skew (0.491 ns at slow), and its clone moved three times while it
@@ -254,7 +260,12 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Release 3.0 (7.5 ns) is not signed off. Run 14 failed sign-off's `slack`
+- Release 3.0 (7.5 ns) is not signed off. Run 16 (cf67a36) fails sign-off's
+  `slack` by 0.326 ns on the CORDIC's iteration, an internal path of one
+  unit that sizing cannot shorten; a restructured adder or a CORDIC that
+  iterates every other cycle is the next step (record of release 3.0, *Not
+  met*). Two whole runs at 7.5 ns have been made, so no slower grade is
+  released instead. Run 14 failed sign-off's `slack`
   (-0.572 ns, a 50-cell rebuffer chain into the metric store's energy sum,
   and the CORDIC's `y` paths) and `electrical` (two SRAM inputs above the
   macro tables' 0.595 ns of slew); every other check that had ended when
@@ -263,7 +274,12 @@ Open:
   7.5 ns), `lvs`, `ir` and `mutants` among them. Its ECO left 0.464 ns of
   register skew at slow, over the 0.375 ns target: the latest registers sit
   under a deep branch of the free clock's tree that no delay buffer of the
-  balancer's can shorten. Run 16 carries the fixes for the first two.
+  balancer's can shorten; run 16's ECO left 0.475 ns. Run 16 carried the
+  fixes for the rebuffer chains and the SRAM input slew, and both held.
+- Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
+  which the floorplan check's `check_setup` rejects, and with the idle window
+  of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
+  f845383) after those runs, so their `make signoff` fails those steps.
 - The global-route stage reads data paths 0.6 to 0.7 ns worse than the tree
   stage and the final extraction (T15 probe: 1 to 2 fF more on each short
   net from the router's cell grid); its repair works against that margin.
