@@ -226,6 +226,55 @@ marked one net, ``u_bank_2.port_b_data[12]`` into ``B_DIN[12]`` (ratio 212.7
 against 200, 10 markers). Run 14 has the diode by each SRAM input that the
 global-route stage now places (1,380 of them, design review D3).
 
+On run 16's final GDS (22 minutes) the same deck marks one gate and no SRAM
+input: an input of the logic cell ``_181879_`` (sg13g2_a21oi_1, at 886.8,
+300.5 um), whose cumulative ratio from Metal1 to Metal4 is 200.5 against 200
+(8 markers, Metal4 to TopMetal2 cumulative). The kit's deck and sign-off's
+``antenna`` check pass it, and the tool's notes let a ratio up to 220 stand.
+It is listed, not repaired; the diodes go only on SRAM inputs.
+
+Power by unit
+-------------
+
+Run 16's power table (``scripts/power_units.py`` on sign-off's instance
+table, 44.24 mW) against run 13's, with each unit's energy over the workload
+(power times the workload's length, 1,372,874 ns at 8.333 ns and 1,235,636 ns
+at 7.5 ns; ``scripts/power_compare.py``):
+
+::
+
+    Unit                          Before (mW)  After (mW)  Before (nJ)  After (nJ)   Energy
+    ingest and slots                     1.66        1.91        2,279       2,360    +3.6%
+    bank 0 with its port                 3.20        3.55        4,393       4,387    -0.2%
+    bank 1 with its port                 3.16        3.58        4,338       4,424    +2.0%
+    bank 2 with its port                 3.21        3.60        4,407       4,448    +0.9%
+    bank 3 with its port                 3.18        3.56        4,366       4,399    +0.8%
+    broadcast pipeline                   2.07        2.31        2,842       2,854    +0.4%
+    lanes (all)                          9.74       10.76       13,372      13,295    -0.6%
+    sweep                                0.75        0.83        1,030       1,026    -0.4%
+    metric store                         0.16        0.22          220         272   +23.8%
+    peak                                 0.13        0.09          178         111   -37.7%
+    cancel                               0.59        0.66          810         816    +0.7%
+    CORDIC                               0.01        0.01           14          12   -10.0%
+    report                               0.09        0.16          124         198   +60.0%
+    control and reset                    0.48        0.53          659         655    -0.6%
+    clock buffers                        9.55       10.07       13,111      12,443    -5.1%
+    clock gates                          0.13        0.14          178         173    -3.1%
+    port, hold and repair buffers         1.30        1.30        1,785       1,606   -10.0%
+    spare cells                          0.34        0.38          467         470    +0.6%
+    other                                0.59        0.58          810         717   -11.5%
+    total                               40.35       44.24       55,395      54,665    -1.3%
+
+The block's energy over the workload falls by 1.3% at 7.5 ns, and the clock
+buffers' energy by 5.1% (run 16's ECO added 30 leaf buffers where run 13's
+added 56). The metric store (+24%) and the report queue (+60%) rise most, from
+small bases (0.06 and 0.07 mW more), and ingest with the slots by 3.6%. We
+did not break these rises down by cell; the SRAM input buffers by the metric
+store and the repair at the shorter period are the likely causes, not
+measured ones. The figures are from the instance table of run 16's power
+check, which passed; its report of figures was not yet written when this
+was.
+
 Not met, and what comes next
 ----------------------------
 
