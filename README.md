@@ -292,7 +292,9 @@ Open:
   marks one net: `u_bank_2.port_b_data[12]` into tone bank 2's `B_DIN[12]`,
   at a cumulative ratio of 212.7 against 200 (the kit's deck and sign-off's
   `antenna` check pass it; the sign-off tool's notes let up to 220 stand).
-  Not repaired.
+  Not repaired in 2.0's layout. Release 3.0's flow puts a diode by every SRAM
+  input: the same deck finds nothing on run 14's GDS, and on run 16's one
+  logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, listed.
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
