@@ -244,12 +244,11 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at 415b725, release 3.0's flow with the latency
-proofs, in 1,507 s (25 minutes on 4 threads) with an empty HOME on this
-machine; it had failed at 5766916 on the floorplan check's `check_setup`,
-which 415b725 fixed. The commits after 415b725 change the idle window and
-the skew reports' print format, which CI does not run, and documents and
-records. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+CI: `.ci/run` passed at 0220ae1 in 1,374 s (23 minutes on 4 threads) with
+an empty HOME on this machine, and before that at 415b725 in 1,507 s; it had
+failed at 5766916 on the floorplan check's `check_setup`, which 415b725
+fixed. The commits after 0220ae1 add records, documents and
+`scripts/power_compare.py`, which CI does not run. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
 03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
