@@ -170,8 +170,23 @@ The worst path is the CORDIC's iteration: the shift count's register drives
 the barrel shifter's selects through two buffers and an sg13g2_o21ai_1 with
 0.45 ns of slew, and the 36-bit add then ripples through about 36 levels of
 nand2 and nand3 (4.2 ns of the path's 6.8 ns). Repair by sizing does not
-shorten a ripple adder. The rest of run 16's sign-off was still running when
-this record was written (below, *Not met*).
+shorten a ripple adder. Run 16's sign-off ended in
+
+::
+
+    SIGNOFF FAIL rcd (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record
+
+with ``drc`` (the kit's rules and the extra ones, 3,086 s), ``lvs``,
+``gatesim`` (the locked bench on both netlists at 7.5 ns), ``electrical``,
+``clocks`` (clock slew 130 ps at typical), ``power`` (44.24 mW,
+``workload_energy_nj`` 54,666 nJ), ``goals``, ``ir`` (0.043%), ``mutants``
+and ``coverage`` passing; hold +0.087 ns; 62,845 placed cells, 895,452 um2,
+utilization 49.3%. Of our own checks the floorplan check's ``check_setup``
+(the flow SDC fixed in 415b725) and the clock and gate reports' skew at slow
+(0.464 ns, insertion 2.344 to 2.808 ns; fast 0.175 ns) failed, and
+``make idle-power`` stopped on the idle window of 8.333 ns, as in run 14.
+With f845383's window on run 16's layout the idle power is 6.290 mW (target
+6.72 mW) and the frame figure 7.463 mW.
 
 Correlation of the stages' parasitics
 -------------------------------------
@@ -272,8 +287,7 @@ small bases (0.06 and 0.07 mW more), and ingest with the slots by 3.6%. We
 did not break these rises down by cell; the SRAM input buffers by the metric
 store and the repair at the shorter period are the likely causes, not
 measured ones. The figures are from the instance table of run 16's power
-check, which passed; its report of figures was not yet written when this
-was.
+check, which passed, and its report gives the same 44.24 mW.
 
 Not met, and what comes next
 ----------------------------

@@ -95,39 +95,43 @@ What changed, all in the flow and the constraints (the RTL is 2.0's):
   register to the accumulator, the accumulate in one cycle) in
   `tests/formal/latency.sh`.
 
-Release 3.0's targets against run 14, the first whole run at 7.5 ns (commit
-7dea7fa; `runs/run14_signoff.txt`), beside release 2.0's run 13:
+Release 3.0's targets against its two whole runs at 7.5 ns, run 16 (commit
+cf67a36; record `runs/run16_release_3_0.rst`) and run 14 (7dea7fa;
+`runs/run14_signoff.txt`), beside release 2.0's run 13:
 
-| Target | Release 3.0 target | Run 14 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
-|---|---|---|---|---|
-| Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 8.333 ns | sign-off `sdc` |
-| Setup, slow corner with OCV | slack >= 0 in every mode | -0.572 ns (missed: a 50-cell rebuffer chain into the metric store's sum; CORDIC `y` -0.19 ns) | +0.145 ns | sign-off `slack` |
-| Hold, slow and fast | slack >= 0 in every mode | +0.084 ns | +0.035 ns | sign-off `slack` |
-| Slew, capacitance, fanout | within limits | missed: two SRAM inputs at 0.672 and 0.599 ns against the tables' 0.595 ns | met | sign-off `electrical` |
-| Register skew, slow / fast | at most 0.375 ns | 0.447 ns (missed) / 0.172 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion | at most 3.0 ns | 2.368 to 2.815 ns at slow | 2.390 to 2.659 ns | own clock report |
-| Clock slew at typical | at most 150 ps | 136 ps | 146 ps | sign-off `clocks` |
-| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,711 nJ | 55,398 nJ | sign-off `power`, `goals` |
-| Workload power | at most 52.7 mW | 44.28 mW | 40.35 mW | sign-off `power`, `goals` |
-| Idle power | at most 6.72 mW | 6.337 mW (run at f845383's window) | 5.76 mW | `signoff/rcd_idle.toml` |
-| Frame figure | given | 7.509 mW | 6.95 mW | `scripts/frame_power.py` |
-| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
-| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| IR drop | within 3% per rail | 0.045% | 0.042% / 0.044% | sign-off `ir` |
-| DRC and LVS | clean, the kit's extra rules included | clean | clean | sign-off `drc`, `lvs` |
-| Outline, pins | 2.0's, fixed | 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's | same | sign-off `goals`, `rebuilt` |
-| Size | about 62,000 placed cells | 62,923 placed cells, 896,696 um2 | 60,300, 879,708 um2 | sign-off `size` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed `slack`, `electrical` | SIGNOFF PASS, 30 passed | `runs/run14_signoff.txt` |
+| Target | Release 3.0 target | Run 16 (7.5 ns) | Run 14 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
+|---|---|---|---|---|---|
+| Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 7.5 ns | 8.333 ns | sign-off `sdc` |
+| Setup, slow corner with OCV | slack >= 0 in every mode | -0.326 ns (missed: the CORDIC's iteration, 34 endpoints) | -0.572 ns (missed: a 50-cell rebuffer chain) | +0.145 ns | sign-off `slack` |
+| Hold, slow and fast | slack >= 0 in every mode | +0.087 ns | +0.084 ns | +0.035 ns | sign-off `slack` |
+| Slew, capacitance, fanout | within limits | met | missed: two SRAM inputs over the tables' 0.595 ns | met | sign-off `electrical` |
+| Register skew, slow / fast | at most 0.375 ns | 0.464 ns (missed) / 0.175 ns | 0.447 ns (missed) / 0.172 ns | 0.270 / 0.124 ns | own clock report |
+| Clock insertion | at most 3.0 ns | 2.344 to 2.808 ns at slow | 2.368 to 2.815 ns | 2.390 to 2.659 ns | own clock report |
+| Clock slew at typical | at most 150 ps | 130 ps | 136 ps | 146 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,666 nJ | 54,711 nJ | 55,398 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.24 mW | 44.28 mW | 40.35 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | 6.290 mW (b) | 6.337 mW (b) | 5.76 mW | `signoff/rcd_idle.toml` |
+| Frame figure | given | 7.463 mW | 7.509 mW | 6.95 mW | `scripts/frame_power.py` |
+| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | 18,033 | bench `test=workload` |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | same | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| IR drop | within 3% per rail | 0.043% | 0.045% | 0.042% / 0.044% | sign-off `ir` |
+| DRC and LVS | clean, the kit's extra rules included | clean | clean | clean | sign-off `drc`, `lvs` |
+| Outline, pins | 2.0's, fixed | 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's | same | same | sign-off `goals`, `rebuilt` |
+| Size | about 62,000 placed cells | 62,845 placed cells, 895,452 um2 | 62,923, 896,696 um2 | 60,300, 879,708 um2 | sign-off `size` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF FAIL, 28 passed; failed `slack`, `electrical` | SIGNOFF PASS, 30 passed | sign-off |
+
+(b) Taken with the idle window of f845383 on the run's layout: the run's own
+`make idle-power` stopped on the window set at 8.333 ns.
 
 Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T16, run 14 at 7dea7fa (sign-off
 failed: setup -0.572 ns through a 50-cell rebuffer chain, and the SRAM input
 slew), run 15 at e635510 (stopped in the ECO stage when its final database
 showed the SRAM input slew fault; its final extraction read -0.08 ns), and
-run 16 at cf67a36 (started 10:02): its sign-off passed `electrical` and
-failed `slack` at -0.326 ns on the CORDIC's iteration (a 36-bit ripple add
-behind the barrel shifter); its other checks were still running when this
-was written. Run 16's layout is `runs/run16_final.png`.
+run 16 at cf67a36 (started 10:02): `SIGNOFF FAIL rcd (not signed off): 29
+passed; failed: slack`, at -0.326 ns on the CORDIC's iteration (a 36-bit
+ripple add behind the barrel shifter). Run 16's layout is
+`runs/run16_final.png`.
 
 ## Release 2.0
 
