@@ -184,7 +184,8 @@ and ``coverage`` passing; hold +0.087 ns; 62,845 placed cells, 895,452 um2,
 utilization 49.3%. Of our own checks the floorplan check's ``check_setup``
 (the flow SDC fixed in 415b725) and the clock and gate reports' skew at slow
 (0.464 ns, insertion 2.344 to 2.808 ns; fast 0.175 ns) failed, and
-``make idle-power`` stopped on the idle window of 8.333 ns, as in run 14.
+``make idle-power`` stopped on the idle window of 8.333 ns, as in run 14
+(lines in ``run16_signoff.txt``).
 With f845383's window on run 16's layout the idle power is 6.290 mW (target
 6.72 mW) and the frame figure 7.463 mW.
 

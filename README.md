@@ -96,7 +96,7 @@ What changed, all in the flow and the constraints (the RTL is 2.0's):
   `tests/formal/latency.sh`.
 
 Release 3.0's targets against its two whole runs at 7.5 ns, run 16 (commit
-cf67a36; record `runs/run16_release_3_0.rst`) and run 14 (7dea7fa;
+cf67a36; record `runs/run16_release_3_0.rst`, lines `runs/run16_signoff.txt`) and run 14 (7dea7fa;
 `runs/run14_signoff.txt`), beside release 2.0's run 13:
 
 | Target | Release 3.0 target | Run 16 (7.5 ns) | Run 14 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
