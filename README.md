@@ -271,14 +271,15 @@ Open:
   released instead. Run 14 failed sign-off's `slack`
   (-0.572 ns, a 50-cell rebuffer chain into the metric store's energy sum,
   and the CORDIC's `y` paths) and `electrical` (two SRAM inputs above the
-  macro tables' 0.595 ns of slew); every other check that had ended when
-  this was written passed, `power` (44.28 mW, about 54,710 nJ on the
-  workload at 7.5 ns), `gatesim` (the locked bench on both netlists at
-  7.5 ns), `lvs`, `ir` and `mutants` among them. Its ECO left 0.464 ns of
-  register skew at slow, over the 0.375 ns target: the latest registers sit
-  under a deep branch of the free clock's tree that no delay buffer of the
-  balancer's can shorten; run 16's ECO left 0.475 ns. Run 16 carried the
-  fixes for the rebuffer chains and the SRAM input slew, and both held.
+  macro tables' 0.595 ns of slew); every other check passed, `drc`,
+  `power` (44.28 mW, 54,711 nJ on the workload at 7.5 ns), `gatesim` (the
+  locked bench on both netlists at 7.5 ns), `lvs`, `ir` and `mutants` among
+  them. The register skew at slow is over the 0.375 ns target in both runs
+  (clock report: 0.447 ns in run 14, 0.464 ns in run 16): the latest
+  registers sit under a deep branch of the free clock's tree that neither
+  the tree stage's gate balancing nor the ECO's balancer reaches. Run 16
+  carried the fixes for the rebuffer chains and the SRAM input slew, and
+  both held.
 - Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
   which the floorplan check's `check_setup` rejects, and with the idle window
   of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
@@ -286,7 +287,7 @@ Open:
 - The global-route stage reads data paths 0.6 to 0.7 ns worse than the tree
   stage and the final extraction (T15 probe: 1 to 2 fF more on each short
   net from the router's cell grid); its repair works against that margin.
-- Setup slack is +0.145 ns, 0.018 ns below 1.1's +0.163 ns. The worst path is
+- Release 2.0: setup slack is +0.145 ns, 0.018 ns below 1.1's +0.163 ns. The worst path is
   now the turn-back path from the framing pipeline's products into a bank
   queue's words, which crosses from a deep gated tree into a shallow one; the
   ECO delays the queue gates by two buffers for it. The old worst path, from
