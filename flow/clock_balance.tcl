@@ -22,6 +22,12 @@ set clock_late_limit 0.10
 set clock_delay_floor -0.05
 set clock_balance_rounds 3
 set ::clock_leaf_reach 30
+# Late leaves: a buffer above registers later than clock_late_upsize (ns after the mean) takes the next larger cell of
+# clock_upsize_cells, one buffer above any register a round, unless a register below it would then come earlier than
+# clock_early_limit before the mean.
+set clock_late_upsize 0.18
+set clock_upsize_rounds 4
+set clock_upsize_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock arrival at a register's or buffer's pin
 proc clock_register_arrival {pin} {
@@ -152,6 +158,7 @@ clock_skew_line "before balancing"
 set block [ord::get_db_block]
 
 # Early registers on mixed nets
+sta::worst_slack_cmd max
 set mean [clock_register_mean]
 set leaf_buffers 0
 foreach net [$block getNets] {
@@ -229,3 +236,83 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     if {![llength $removed]} break
 }
 clock_skew_line "after balancing"
+
+# Late leaves
+# At 7.5 ns the latest registers of run 16 (0.22 to 0.33 ns after the mean at slow, 76 registers) hung on the free
+# clock's tree, where the leaves, downsized to buf_4 at the tree stage against estimated wires, stood 350 to 450 um from
+# their parents (buf_8 with six or seven such leaves): 0.20 to 0.25 ns in the leaf and 0.16 to 0.21 ns in the parent.
+# Neither step above reaches them, since no delay buffer stands above them. The leaf, and when it is already the largest
+# cell its parent, takes the next larger cell; the wires stay as routed, and the stale ones are routed again below.
+proc clock_buffer_above {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[$driver findITerm A] ne "NULL" && [$driver findITerm X] ne "NULL"} { return $driver }
+        }
+    }
+    return ""
+}
+set upsized 0
+for {set round 0} {$round < $clock_upsize_rounds} {incr round} {
+    set mean [clock_register_mean]
+    set found [::clock_arrival::latencies [::clock_arrival::macros]]
+    set late {}
+    dict for {pin corners} [dict get $found clk_core] {
+        set name [get_full_name $pin]
+        if {[clock_is_scheduled $name]} continue
+        set at [expr {[dict get $corners slow] * 1e9}]
+        if {$at - $mean > $clock_late_upsize} { lappend late [list $name $at] }
+    }
+    set done [dict create]
+    set changed {}
+    foreach item [lsort -real -decreasing -index 1 $late] {
+        lassign $item name at
+        if {[dict exists $done [string map {\\ ""} $name]]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [file dirname $name]] }
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} continue
+        # The leaf, else its parent once the leaf has the largest cell
+        set step [lsearch $clock_upsize_cells [[$buffer getMaster] getName]]
+        if {$step == [llength $clock_upsize_cells] - 1} {
+            set buffer [clock_buffer_above $buffer]
+            if {$buffer eq ""} continue
+            set step [lsearch $clock_upsize_cells [[$buffer getMaster] getName]]
+        }
+        if {$step < 0 || $step == [llength $clock_upsize_cells] - 1} continue
+        set below [clock_registers_below [[$buffer findITerm X] getNet]]
+        if {"macro" in $below} continue
+        set skip 0
+        foreach pin $below {
+            if {[clock_is_scheduled $pin] || [dict exists $done [string map {\\ ""} $pin]]} { set skip 1; break }
+        }
+        if {$skip} continue
+        set bname [$buffer getName]
+        set old [[$buffer getMaster] getName]
+        set new [lindex $clock_upsize_cells [expr {$step + 1}]]
+        # The timer follows the database's change of master.
+        $buffer swapMaster [[ord::get_db] findMaster $new]
+        lassign [clock_window $below] low high
+        if {$low - $mean < -$clock_early_limit} {
+            $buffer swapMaster [[ord::get_db] findMaster $old]
+            continue
+        }
+        foreach pin $below { dict set done [string map {\\ ""} $pin] 1 }
+        lappend changed [list $bname $old $new [llength $below] [expr {$at - $mean}] [expr {$low - $mean}] [expr {$high - $mean}]]
+    }
+    foreach item $changed {
+        lassign $item bname old new count was low high
+        puts [format "ECO: clock upsize round %d: %s %s to %s above %d registers (latest %+.3f ns, now %+.3f to %+.3f)" \
+            $round $bname $old $new $count $was $low $high]
+    }
+    incr upsized [llength $changed]
+    if {![llength $changed]} break
+}
+clock_skew_line "after $upsized upsized buffers"
