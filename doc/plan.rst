@@ -289,8 +289,22 @@ other edit:
   them would then be more than 0.05 ns early, no SRAM clock pin is below it,
   and the net above stays within the fanout limit. One buffer comes out above
   any register in a round, for up to three rounds.
-* The bank queues' gates then get their two delay buffers (useful skew for
-  the turn-back path), and setup and hold are repaired.
+* Since release 3.0, a leaf buffer above registers that switch more than
+  0.18 ns after the mean takes the next larger cell (sg13g2_buf_4, _8, _16),
+  and a leaf that already has the largest cell hands the step to its parent,
+  one buffer above any register in a round, for up to four rounds, unless a
+  register below would then be more than 0.10 ns early or an SRAM clock pin
+  or a scheduled register is below. Run 16's latest registers (0.22 to
+  0.33 ns after the mean at slow, 76 of them) hung on the free clock's tree,
+  whose leaves the tree stage had downsized to sg13g2_buf_4 against
+  estimated wires and which stood 350 to 450 um from their parents; no delay
+  buffer stood above them. On run 16's final database this step changed 41
+  buffers (35 leaves, 6 parents) and the register skew at slow fell from
+  0.464 to 0.332 ns (a probe that sourced ``flow/clock_balance.tcl`` there;
+  the ECO stage of the next run is the first to route it).
+* Up to release 2.0 the bank queues' gates then got their two delay buffers
+  (useful skew for the turn-back path); since release 3.0 the tree stage
+  schedules them (section *Speed grade*). Setup and hold are repaired.
 
 In run 13 this gave 56 leaf buffers on 28 nets and took out two delay
 buffers (above the slots' gates and the report head's gate), and the
@@ -423,8 +437,31 @@ Failing classes and their fixes
    store's sum, the cancel unit's estimate word and the report word keep
    their logic; the fixed latencies forbid a register in the accumulate, and
    the stages' repair by sizing covers the rest.
+#. **The CORDIC's iteration adders** (found in run 16, after the classes
+   above were fixed: -0.326 ns at sign-off, 34 endpoints, all into the
+   CORDIC's ``x`` and ``y``). The shift count's register drives the barrel
+   shifter, and the 36-bit add behind it came out of synthesis as about 36
+   levels of NAND2 and NAND3 (4.2 ns of the path's 6.8 ns), though Yosys
+   builds a Kogge-Stone carry tree of 20 gate levels for it: the platform's
+   ABC area script maps each path only as fast as the network's slowest
+   path needs under ABC's own delay model, and it has no place for a delay
+   target, so ``ABC_CLOCK_PERIOD_IN_PS`` changes nothing (the CORDIC
+   synthesized alone gave the same netlist for targets of 3.0 to 7.5 ns).
+   A carry-select split in the RTL gained nothing after ABC (5.38 against
+   5.31 ns, the CORDIC alone at slow without wires). The fix is therefore in
+   synthesis: the carry tree of adders of 36 bits and more, which are
+   exactly the two iteration adders, is given as the kit's AO21 and AND2
+   cells (``flow/lcu_cells.v``), which ABC keeps. Alone, the CORDIC's worst
+   path fell from 5.31 to 4.46 ns for 3,078 um2 more area (12% of the
+   unit, 236 cells). In trial T17 the block's placed area grew by
+   5,900 um2 (0.4%) and its instances before placement by 1,125; the rest
+   of the count comes from ABC mapping the whole netlist anew, which any
+   change of its input does (not broken down by unit). The tree stage's
+   worst setup slack rose
+   from run 16's -0.119 to +0.062 ns, with no CORDIC path among the worst.
 
-No RTL change is needed, so release 3.0's RTL is release 2.0's, frozen at
+No RTL change is needed (the CORDIC's fix is in synthesis), so release
+3.0's RTL is release 2.0's, frozen at
 commit 5592250 (section *Floorplan*); the bench, coverage and mutants are
 those of the 3.0 sign-off run. The two fixed latencies hold as before: a tile
 takes six cycles from the bank address register to the accumulator, and the

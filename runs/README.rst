@@ -109,6 +109,9 @@ T16       7dea7fa   final        -0.219     -0.51       +0.083     n/a       0  
 16        cf67a36   final        -0.08      -0.08       +0.089     n/a       0      n/a          ``run16_release_3_0.rst``
 16        cf67a36   ECO          -0.163     n/a         +0.088     n/a       0      n/a          ``run16_release_3_0.rst``
 16        cf67a36   sign-off     -0.326     -2.43       +0.087     n/a       0      895,452      ``run16_release_3_0.rst``
+T17       19044dc   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
+T17       19044dc   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run17_release_3_0.rst``
+T17       19044dc   global rt    -0.065     -0.06       +0.101     0         n/a    n/a          ``run17_release_3_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
