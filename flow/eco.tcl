@@ -6,13 +6,6 @@ set block [ord::get_db_block]
 
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
-# The edits below make nets that the extraction does not hold. Timed with their pins alone, they looked short: in run
-# 17 the electrical repair split a net that an antenna diode had taken over the fanout limit with an sg13g2_buf_1 whose
-# new net, once routed, carried 0.129 pF (0.81 ns of slew, -0.179 ns of setup at the final extraction, where this stage
-# had read +0.200 ns). The placement estimate (the fitted wire values of flow/wire_rc.tcl) is therefore made first, and
-# each corner's extraction read over it: every routed net keeps its extracted parasitics, and the resizer estimates the
-# nets that it makes or changes.
-estimate_parasitics -placement
 foreach corner {slow fast} {
     write_corner_spef $::build_dir/12_final.spef $::build_dir/12_final_$corner.spef $corner
     read_spef -corner $corner $::build_dir/12_final_$corner.spef
