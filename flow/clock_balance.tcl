@@ -254,6 +254,51 @@ proc clock_buffer_above {inst} {
     }
     return ""
 }
+# Clock slew
+# Sign-off bounds the clock slew at 150 ps at the typical corner. In run 17 a tree-level sg13g2_buf_8 of the free clock
+# drove six spare flops and one register spread over 660 um (0.275 pF): 0.243 ns at slow and 0.152 ns at typical at
+# the farthest spare flop; an sg13g2_buf_16 gave 0.150 ns at slow. A clock buffer whose loads see more than
+# clock_slew_limit (ns, slow; typical reads about 0.63 of slow there) takes the next larger cell, for up to two rounds,
+# unless it drives an SRAM clock pin.
+set clock_slew_limit 0.20
+set slew_upsized 0
+for {set round 0} {$round < 2} {incr round} {
+    sta::worst_slack_cmd max
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        set worst_pin ""
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1; break }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+        }
+        # The SRAM clock taps keep their scheduled lead; sign-off's typical-corner figures for them were within the
+        # limit in every run so far.
+        if {$macro || $driver eq "" || $worst <= $clock_slew_limit} continue
+        set step [lsearch $clock_upsize_cells [[$driver getMaster] getName]]
+        if {$step < 0 || $step == [llength $clock_upsize_cells] - 1} {
+            puts [format "ECO: clock slew %.3f ns at %s, driver %s (%s) not upsized" $worst $worst_pin \
+                [$driver getName] [[$driver getMaster] getName]]
+            continue
+        }
+        set new [lindex $clock_upsize_cells [expr {$step + 1}]]
+        puts [format "ECO: clock slew round %d: %.3f ns at %s; %s %s to %s" $round $worst $worst_pin \
+            [$driver getName] [[$driver getMaster] getName] $new]
+        $driver swapMaster [[ord::get_db] findMaster $new]
+        incr changed
+    }
+    incr slew_upsized $changed
+    if {!$changed} break
+}
+clock_skew_line "after $slew_upsized buffers upsized for slew"
+
 set upsized 0
 for {set round 0} {$round < $clock_upsize_rounds} {incr round} {
     set mean [clock_register_mean]

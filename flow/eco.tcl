@@ -106,45 +106,46 @@ if {$touched} {
     }
 }
 
-# Second round: sizing against the ECO's own extraction
+# Later rounds: sizing against the ECO's own extraction
 # The nets that the repair above makes carry no extracted parasitics, so the repair timed them on their pins alone. In
 # run 17 the electrical repair split a net that an antenna diode had taken over the fanout limit with an sg13g2_buf_1,
-# whose new net carried 0.129 pF once routed (0.81 ns of slew): the final extraction read -0.179 ns where this stage had
-# read +0.200 ns. (Estimating such nets from the placement under the extraction stops the resizer with EST-0104.)
-# The routed result is therefore extracted and read per corner, and setup is repaired once more by sizing and pin swaps
-# alone, which add no net; the cells that change are legalized and their nets routed again.
-if {$touched} {
-    read_routed_parasitics $::build_dir/13_eco_round_1
+# whose new net carried 0.129 pF once routed (0.81 ns of slew): sign-off read -0.427 ns where this stage had read
+# +0.200 ns. (Estimating such nets from the placement under the extraction stops the resizer with EST-0104.)
+# The routed result is therefore extracted and read per corner, and while setup misses, it is repaired by sizing and pin
+# swaps alone, which add no net; the cells that change are legalized and their nets routed again. At most two rounds.
+set eco_round 1
+while {$touched && $eco_round <= 2} {
+    read_routed_parasitics $::build_dir/13_eco_round_$eco_round
+    puts "ECO: round $eco_round extracted"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    if {[sta::worst_slack_cmd max] < 0} {
-        set before [net_pins]
-        global_route -start_incremental
-        repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-            -skip_last_gasp
-        detailed_placement
-        check_placement -verbose
-        report_worst_slack -max -digits 3
-        report_worst_slack -min -digits 3
-        set resized 0
-        dict for {name pins} [net_pins] {
-            if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            incr resized
-        }
-        puts "ECO: second round: $resized nets to route again"
-        global_route -end_incremental
-        if {$resized} {
+    if {[sta::worst_slack_cmd max] >= 0} break
+    set before [net_pins]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+    detailed_placement
+    check_placement -verbose
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    set touched 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr touched
+    }
+    puts "ECO: round $eco_round: $touched nets to route again"
+    global_route -end_incremental
+    if {$touched} {
+        detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        set round 0
+        while {[check_antennas] && $round < 3} {
+            repair_antennas
             detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
-            set round 0
-            while {[check_antennas] && $round < 3} {
-                repair_antennas
-                detailed_route -output_drc $::build_dir/reports/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
-                incr round
-            }
+            incr round
         }
     }
+    incr eco_round
 }
 check_antennas -report_file $::build_dir/reports/13_eco_antenna.rpt
 
@@ -164,5 +165,11 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build_dir/final.spef
 set unjoined [unjoined_nets $::build_dir/final.spef]
 if {[llength $unjoined]} { error "final.spef leaves pins unjoined on [llength $unjoined] nets: [lrange $unjoined 0 9]" }
-read_spef $::build_dir/final.spef
+# The stage's report reads each corner's scaled copy, as sign-off does. Up to run 17 it read the nominal extraction for
+# both corners, which put run 17's worst setup path at -0.179 ns where sign-off read -0.427 ns.
+foreach corner {slow fast} {
+    write_corner_spef $::build_dir/final.spef $::build_dir/final_$corner.spef $corner
+    read_spef -corner $corner $::build_dir/final_$corner.spef
+    file delete $::build_dir/final_$corner.spef
+}
 stage_report 13_eco

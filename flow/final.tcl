@@ -10,5 +10,10 @@ write_sdc -no_timestamp $::build_dir/12_final.sdc
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build_dir/12_final.spef
-read_spef $::build_dir/12_final.spef
+# Each corner reads its scaled copy, as sign-off does (up to run 17 both read the nominal extraction).
+source flow/spef.tcl
+foreach corner {slow fast} {
+    write_corner_spef $::build_dir/12_final.spef $::build_dir/12_final_$corner.spef $corner
+    read_spef -corner $corner $::build_dir/12_final_$corner.spef
+}
 stage_report 12_final
