@@ -72,7 +72,12 @@ source flow/clock_balance.tcl
 # read run 10's worst path 0.12 ns slower than this stage's own, so setup is repaired with more margin.
 set hold_margin 0.03
 set setup_margin 0.15
+# The electrical repair here splits nets that the antenna diodes took over the fanout limit, and times the new nets on
+# their pins alone: in run 17 it chose an sg13g2_buf_1 for a net that came out at 0.129 pF once routed (0.81 ns of
+# slew, -0.427 ns at sign-off). Its buffers are therefore at least sg13g2_buf_4.
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -cap_margin $::cap_margin
+unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_sram_input_slew
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
