@@ -74,7 +74,7 @@ T10       (k)       ECO          +0.080     0.00        +0.034     n/a       0  
 12        1ffeb6d   ECO          +0.080     0.00        -0.002     n/a       0      n/a          ``run13_release_2_0.rst``
 12        1ffeb6d   sign-off     +0.147     n/a         +0.009     n/a       0      879,302      ``run13_release_2_0.rst``
 T11       (l)       ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run13_release_2_0.rst``
-T11       (l)       sign-off (m) +0.145     n/a         +0.035     n/a       n/a    n/a          ``run13_release_2_0.rst``
+T11       (l)       sign-off(m) +0.145     n/a         +0.035     n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   placement    -0.044     -0.04       n/a        n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   global rt    -0.57      -32.24      +0.100     0         n/a    n/a          ``run13_release_2_0.rst``
@@ -112,6 +112,14 @@ T16       7dea7fa   final        -0.219     -0.51       +0.083     n/a       0  
 T17       19044dc   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
 T17       19044dc   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run17_release_3_0.rst``
 T17       19044dc   global rt    -0.065     -0.06       +0.101     0         n/a    n/a          ``run17_release_3_0.rst``
+17        459a27b   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
+17        459a27b   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run17_release_3_0.rst``
+17        459a27b   global rt    -0.065     -0.06       +0.101     0         n/a    n/a          ``run17_release_3_0.rst``
+17        459a27b   final (q)    +0.178     0.00        +0.085     n/a       0      n/a          ``run17_release_3_0.rst``
+17        459a27b   ECO (q)      -0.179     -0.45       +0.074     n/a       0      n/a          ``run17_release_3_0.rst``
+17        459a27b   sign-off     -0.427     -0.96       n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
+T18       234e1cf   ECO          stopped    n/a         n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
+T19       0fe68e8   ECO          -0.016     -0.02       +0.079     n/a       0      n/a          ``run17_release_3_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -164,6 +172,8 @@ routing on recovery misses that exist only in the flow's SDC.
 (p) T12's placement with the tree stage of the working tree: T13 without
 the out-slack filter (the peak gate took no cell), T14 with recovery misses
 from ``rst_n``; both stopped in the tree stage.
+(q) The stage's own report, which up to run 17 read the nominal extraction
+for both corners; sign-off and T19's row read each corner's scaled copy.
 
 Cell counts by ``LANES``
 ------------------------

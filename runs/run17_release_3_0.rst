@@ -85,6 +85,65 @@ instances before placement 52,336 against 51,211.
 Run 17
 ------
 
-Run 17 is one ``make signoff SIGNOFF_FLAGS=--record`` at 459a27b (T17's flow
+Run 17 was one ``make signoff SIGNOFF_FLAGS=--record`` at 459a27b (T17's flow
 and the late-leaf step) in a fresh clone with an empty build folder, 8
-threads, started at 13:35.
+threads, started at 13:35. Its stages repeated T17's up to global routing.
+The final stage read +0.178 ns of setup and +0.085 ns of hold, but against
+the nominal extraction for both corners (the stage's report did so up to
+this run). The ECO stage balanced the tree (33 leaf buffers for early
+registers, skew at slow 0.453 to 0.339 ns; then 8 upsized buffers, 0.285 ns),
+and its electrical repair found 7 fanout and 8 capacitance violations (nets
+that the antenna diodes had taken over the fanout limit) and inserted 13
+buffers. It read +0.200 ns after its repair, against the parasitics of
+before the ECO, and its own final report -0.179 ns, again nominal.
+
+Sign-off read the layout per corner:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.42656 ns (at least 0), u_ingest.turn_data[18]$_DFF_PN0_/Q to
+    u_ingest.low_qs[38]$_DFF_PN0_/D; 8 of 10596 endpoints miss, by 0.9618 ns in all
+    fail slew/func/typ_1p20V_25C: 151.72 ps (at most 150), spare_0_2_cell_9/CLK; 1 of 5174 pins over
+
+(the same clock slew line for the shift and capture modes). Of sign-off's
+groups, ``rebuilt``, ``lock``, ``design``, ``bench``, ``placement``,
+``coverage``, ``size``, ``structure``, ``antenna``, ``grid``, ``equiv``,
+``crossings``, ``macros``, ``parasitics``, ``electrical``, ``corners``,
+``routing``, ``exceptions``, ``constrained``, ``sdc``, ``power``,
+``gatesim``, ``ir``, ``rtl``, ``mutants`` and ``lvs`` passed; ``drc`` was
+still running when we stopped the run at 15:14 to free its cores for the
+next, so run 17 has no DRC figure and no sign-off summary line. Its workload
+power, summed from sign-off's instance table, is 44.39 mW (run 16: 44.24).
+
+Both misses have causes in the ECO stage:
+
+- Setup: the path runs through ``fanout16572``, an sg13g2_buf_1 that the
+  ECO's electrical repair inserted to split a net over the fanout limit. Its
+  new net had no extracted parasitics, so the repair timed it on its pins;
+  routed, it carried 0.129 pF, with 0.81 ns of slew and 0.71 ns of delay.
+- Clock slew: ``clknet_4_4_1_clk_regs``, a tree-level sg13g2_buf_8 of the
+  free clock, drives six spare flops and one register spread over 660 um
+  (0.275 pF of wire): 0.243 ns at slow at the farthest spare flop. A probe
+  that gave its driver an sg13g2_buf_16 read 0.150 ns at slow.
+
+The stricter antenna deck on run 17's GDS (22 minutes) marked one logic
+gate's two gate shapes at (1018.3, 1165.0), cumulative ratio 200.8 against
+200, no diode (the tool notes allow up to 220); no SRAM input.
+
+ECO trials on run 17's database
+-------------------------------
+
+Each ran the ECO stage of a newer commit on a copy of run 17's build folder
+(the stages before it reused by their content stamps), 8 threads.
+
+- T18 (234e1cf): the placement estimate made first and each corner's
+  extraction read over it, so that the resizer would estimate the nets that
+  it makes. The resizer stopped at the first edit with EST-0104
+  (inconsistent parasitics state); reverted in 2ee7b78.
+- T19 (0fe68e8): a second round after the ECO's routing: the routed result
+  extracted and read per corner (-0.427 ns, equal to sign-off's), setup
+  repaired by sizing and pin swaps alone (6 cells up, +0.001 ns against a
+  margin of 0.05 ns), legalized, 17 nets routed again. Read per corner, its
+  final extraction gives -0.016 ns on ``u_ingest.low_qs[38]`` alone (TNS
+  -0.016 ns) and +0.079 ns of hold. Sizing alone does not quite recover what
+  the buf_1 split cost.
