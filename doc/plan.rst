@@ -143,8 +143,8 @@ the angle table there, 18182, which is no slope, and release 1.0 reported
 it (review B7).
 
 We do not test the 72 bits of V. After the quarter turn x is zero or
-positive, and each iteration adds at least |y >> i| to it, while the first
-one adds |y| in full. So x after vectoring is zero exactly when V is zero,
+positive, and each iteration adds at least ``|y >> i|`` to it, while the first
+one adds ``|y|`` in full. So x after vectoring is zero exactly when V is zero,
 and rcd_cordic clears the word on a zero test of x's 36 bits. In release
 1.1 that test is wired on spare gates (*Spare cells*).
 

@@ -74,7 +74,7 @@ T10       (k)       ECO          +0.080     0.00        +0.034     n/a       0  
 12        1ffeb6d   ECO          +0.080     0.00        -0.002     n/a       0      n/a          ``run13_release_2_0.rst``
 12        1ffeb6d   sign-off     +0.147     n/a         +0.009     n/a       0      879,302      ``run13_release_2_0.rst``
 T11       (l)       ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run13_release_2_0.rst``
-T11       (l)       sign-off(m) +0.145     n/a         +0.035     n/a       n/a    n/a          ``run13_release_2_0.rst``
+T11       (l)       sign-off(m)  +0.145     n/a         +0.035     n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   placement    -0.044     -0.04       n/a        n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   CTS          -0.21      -3.54       +0.100     n/a       n/a    n/a          ``run13_release_2_0.rst``
 13        03c1f50   global rt    -0.57      -32.24      +0.100     0         n/a    n/a          ``run13_release_2_0.rst``
