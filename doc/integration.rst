@@ -321,10 +321,10 @@ table at 1.1's commit (ac03d93), from run 9.
 Figure                              Value                                            Source
 ==================================  ===============================================  =========================
 Die                                 2039.04 x 1576.26 um                             sign-off ``placement``
-Placed cells, macros                60,300 cells (540 spare, none wired), five    sign-off ``size``
+Placed cells, macros                60,300 cells (540 spare, none wired), five       sign-off ``size``
                                     SRAM macros
-Static IR drop                      0.042% (VDD), 0.044% (VSS), limit 3%            sign-off ``ir``
-Power on the workload               40.35 mW at typ_1p20V_25C                         sign-off ``power``
+Static IR drop                      0.042% (VDD), 0.044% (VSS), limit 3%             sign-off ``ir``
+Power on the workload               40.35 mW at typ_1p20V_25C                        sign-off ``power``
 Power idle, between regions         5.76 mW at typ_1p20V_25C                         ``make idle-power``
 Clock insertion, slow               1.794 to 2.088 ns, mean 1.952 ns                 ``scripts/clock_report.tcl``
 Register skew, slow                 0.294 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
