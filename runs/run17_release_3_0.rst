@@ -147,3 +147,27 @@ Each ran the ECO stage of a newer commit on a copy of run 17's build folder
   final extraction gives -0.016 ns on ``u_ingest.low_qs[38]`` alone (TNS
   -0.016 ns) and +0.079 ns of hold. Sizing alone does not quite recover what
   the buf_1 split cost.
+- T20 (4b4bff9, then ``make views``): the ECO stage as run 18 has it. The
+  electrical repair's new buffers are at least sg13g2_buf_4 (13 buffers in
+  15 nets, as in run 17). The clock-slew step gave two sg13g2_buf_8 of the
+  free clock's tree an sg13g2_buf_16 (0.243 ns at ``spare_0_2_cell_9/CLK``
+  and 0.240 ns at a leaf's input, at slow), and the late-leaf step four
+  leaves of the CORDIC's gated tree an sg13g2_buf_8; the stage's skew line
+  read 0.288 ns at slow. After the ECO's routing, round 1 read -0.252 ns per
+  corner (``u_ingest.low_ic[18]``, 15 endpoints); sizing put 4 cells up
+  (+0.095 ns against the same parasitics) and 7 nets were routed again;
+  round 2 read +0.104 ns of setup and +0.078 ns of hold, and the loop ended.
+  The stage's final report, now per corner, reads the same. The views built
+  from T20's layout are the ones committed in bd66a77 (Liberty slow and
+  fast, SDC view; LEF and pin list byte-equal to 2.0's).
+
+Run 18
+------
+
+Run 18 is one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with
+an empty build folder, 8 threads, started at 15:26 at 4b4bff9. Its clone
+was moved to bd66a77 during its detailed routing, before its ECO stage;
+that commit adds only the views, sign-off's rebuilt entries and records,
+none of them an input of a flow stage. Up to global routing its stage
+reports equal run 17's.
+
