@@ -289,6 +289,12 @@ other edit:
   them would then be more than 0.05 ns early, no SRAM clock pin is below it,
   and the net above stays within the fanout limit. One buffer comes out above
   any register in a round, for up to three rounds.
+* Since release 3.0, a clock buffer whose loads see more than 0.20 ns of
+  slew at slow takes the next larger cell, unless it drives an SRAM clock
+  pin (sign-off bounds the clock slew at 150 ps at typical, about 0.63 of
+  the slow figure there). In run 17 a tree-level sg13g2_buf_8 of the free
+  clock drove six spare flops and a register over 660 um, and sign-off read
+  151.7 ps at typical at the farthest spare flop.
 * Since release 3.0, a leaf buffer above registers that switch more than
   0.18 ns after the mean takes the next larger cell (sg13g2_buf_4, _8, _16),
   and a leaf that already has the largest cell hands the step to its parent,
@@ -304,7 +310,17 @@ other edit:
   the ECO stage of the next run is the first to route it).
 * Up to release 2.0 the bank queues' gates then got their two delay buffers
   (useful skew for the turn-back path); since release 3.0 the tree stage
-  schedules them (section *Speed grade*). Setup and hold are repaired.
+  schedules them (section *Speed grade*). Setup and hold are repaired; the
+  electrical repair's new buffers are at least sg13g2_buf_4, since it times
+  their new nets on their pins alone (in run 17 it split a net that an
+  antenna diode had taken over the fanout limit with an sg13g2_buf_1 whose
+  routed net carried 0.129 pF: -0.427 ns at sign-off).
+* Since release 3.0 the ECO stage then extracts its routed result and reads
+  it per corner, as sign-off does, and while setup misses, repairs it by
+  sizing and pin swaps alone (no new net), legalizes and routes the changed
+  nets again, for at most two rounds. On run 17's database (trial T20) the
+  first round read -0.252 ns, four cells went up a size, and the second read
+  +0.104 ns.
 
 In run 13 this gave 56 leaf buffers on 28 nets and took out two delay
 buffers (above the slots' gates and the report head's gate), and the
