@@ -50,7 +50,7 @@ $(1)/stamps/$(2): FORCE
 	@sha256sum $(3) > $$@.new && if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(foreach name,$(STAGE_SCRIPTS),$(eval $(call stamp,$(name),flow/$(name).tcl $(FLOW_COMMON) \
-	$(if $(filter final eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py flow/clock_balance.tcl))))
+	$(if $(filter final eco views,$(name)),flow/spef.tcl) $(if $(filter eco,$(name)),scripts/spef_opens.py flow/clock_balance.tcl flow/extract.tcl))))
 $(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk flow/lcu_cells.v $(wildcard flow/*.ys)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,timing_model,flow/timing_model.tcl flow/settings.tcl))

@@ -120,7 +120,7 @@ if {$touched} {
 # swaps alone, which add no net; the cells that change are legalized and their nets routed again. At most two rounds.
 set eco_round 1
 while {$touched && $eco_round <= 2} {
-    read_routed_parasitics $::build_dir/13_eco_round_$eco_round
+    read_child_parasitics $::build_dir/13_eco_round_$eco_round
     puts "ECO: round $eco_round extracted"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

@@ -25,3 +25,21 @@ proc read_routed_parasitics {scratch} {
     }
     file delete $scratch.spef
 }
+
+# The same, for a stage that goes on editing its block: extract_parasitics drops the router's patches from the block it
+# reads (run 18 lost them all in the ECO's rounds, and sign-off's routing check found 9,663 Min_Area and 11 spacing
+# misses), so a copy of the database is extracted in a process of its own and its parasitics are read here per corner.
+proc read_child_parasitics {scratch} {
+    write_db $scratch.odb
+    set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+    set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    exec env EXTRACT_DB=$scratch.odb EXTRACT_SPEF=$scratch.spef FLOW_BUILD=$::build_dir \
+        $exe -no_init -exit -threads $threads flow/extract.tcl >& $scratch.log
+    if {![file exists $scratch.spef]} { error "no extraction of $scratch.odb (log $scratch.log)" }
+    foreach corner {slow fast} {
+        write_corner_spef $scratch.spef ${scratch}_$corner.spef $corner
+        read_spef -corner $corner ${scratch}_$corner.spef
+        file delete ${scratch}_$corner.spef
+    }
+    file delete $scratch.spef $scratch.odb
+}
