@@ -169,5 +169,41 @@ an empty build folder, 8 threads, started at 15:26 at 4b4bff9. Its clone
 was moved to bd66a77 during its detailed routing, before its ECO stage;
 that commit adds only the views, sign-off's rebuilt entries and records,
 none of them an input of a flow stage. Up to global routing its stage
-reports equal run 17's.
+reports equal run 17's, and its ECO stage repeated T20's: ``final.v`` and
+``final.def`` are byte-equal to T20's.
+
+Sign-off (from 17:03) passed ``rebuilt`` (5 of 5: the views of bd66a77
+equal run 18's), ``slack`` (setup +0.104 ns at slow, hold +0.078 ns at fast,
+every mode), ``clocks``, ``electrical``, ``power`` (44.38 mW, from the
+instance table), ``lvs``, ``gatesim``, ``ir``, ``mutants``, ``coverage`` and
+the rest, and failed ``routing``:
+
+::
+
+    fail rules/Metal_Spacing/Metal2: 11 ...
+    fail rules/Min_Area/Metal2: 8803 ...
+    fail rules/Min_Area/Metal3: 640 ...
+    fail rules/Min_Area/Metal4: 220 ...
+
+The cause is in the ECO's new rounds: they extracted the block within the
+stage's own session, and ``extract_parasitics`` drops the router's patches
+from the block it reads (the final and ECO stages' comments said so, and
+both write their database before extracting for that reason). The database
+that the ECO wrote after its rounds therefore had no patches. We stopped
+run 18 at 17:27, during its DRC. Since d4682e8 the rounds extract a copy of
+the database in a process of its own (``flow/extract.tcl``) and read its
+parasitics per corner.
+
+The stricter antenna deck on run 18's GDS marked the same gate as on run
+17's (cumulative ratio 200.8 against 200); that GDS lacks the patches, so
+the figure is listed as run 18's, not as a figure of a signed-off layout.
+
+Run 19
+------
+
+Run 19 continues run 18's clone and build at d4682e8: the stages before
+the ECO are reused by their content stamps (the final stage runs again,
+since its script's helper file changed, and writes the same database), and
+the ECO stage onward runs anew. Its views are committed from its own
+layout before its sign-off, as run 18's were from T20's.
 
