@@ -62,19 +62,24 @@ recorded then, with ideal wires.
 Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
 2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
 under the same locked limits and the locked testbench (plan, *Speed grade*;
-record `runs/run16_release_3_0.rst`; the measurement before any change in
-`runs/m1_speed_measure.rst`). The 120 MHz baseband revision keeps release
-2.0; the 133 MHz revision is to take release 3.0 once it is signed off.
+records `runs/run16_release_3_0.rst` and `runs/run17_release_3_0.rst`; the
+measurement before any change in `runs/m1_speed_measure.rst`). The 120 MHz
+baseband revision keeps release 2.0; the 133 MHz revision is to take release
+3.0 once it is signed off.
 
-What changed, all in the flow and the constraints (the RTL is 2.0's):
+What changed, all in synthesis, the flow and the constraints (the RTL is 2.0's):
 
 - The period: `constraints/func.sdc` and `design.json` at 7.5 ns. The port
   budgets stay in nanoseconds; the test ports' quarter period is 1.875 ns.
+- The CORDIC's two 36-bit iteration adders get their carry tree as the kit's
+  AO21 and AND2 cells (`flow/lcu_cells.v`), which ABC keeps: ABC's area
+  script had mapped them to about 36 levels of NAND gates, and it takes no
+  delay target. Run 16 missed setup by 0.326 ns there; trial T17's tree
+  stage read +0.062 ns (run 16: -0.119 ns) for 0.4% more placed area.
 - Wire parasitics: every estimate (placement, tree, global route) uses R and
   C fitted to the kit's extraction of run 13's layout (`flow/wire_rc.tcl`,
-  written by `scripts/wire_rc_fit.py`). The tree stage's register mean on run
-  13 then lies within 0.01 ns of the final extraction (the platform's values:
-  0.13 ns).
+  written by `scripts/wire_rc_fit.py`). The tree stage's register mean lies
+  within 0.02 ns of the final extraction (runs 13, 14 and 18).
 - The tone banks' reads (6.94 ns of derated access) take a 0.90 ns clock lead
   on the macros (0.30 ns in 2.0), chosen over a two-cycle read with figures
   in the plan.
@@ -85,7 +90,14 @@ What changed, all in the flow and the constraints (the RTL is 2.0's):
 - Rebuffer chains (runs of three or more rebuffer cells in series, up to 50
   in run 14) come out after the placement, tree and global-route repair.
 - Every signal net into an SRAM input gets an antenna diode by its pin, and
-  SRAM inputs slower than 0.40 ns get a buffer by their pin (cf67a36).
+  SRAM inputs slower than 0.40 ns get a buffer by their pin.
+- The ECO stage: late leaves of the tree and then their parents take a
+  larger buffer, and clock buffers above 0.20 ns of slew at slow too
+  (`flow/clock_balance.tcl`); the electrical repair's new buffers are at
+  least sg13g2_buf_4; after its routing the stage extracts a copy of its
+  database in a process of its own and repairs setup by sizing alone, for
+  at most two rounds; the final and ECO stages' reports read each corner's
+  extraction, as sign-off does.
 - The flow's SDC cuts the setup paths of `test_mode`, `scan_en` and `rst_n`,
   which exist only with the test-mode bypass that sign-off times at 40 ns.
 - The clock report, the gate report and the probes read the extraction per
@@ -95,43 +107,44 @@ What changed, all in the flow and the constraints (the RTL is 2.0's):
   register to the accumulator, the accumulate in one cycle) in
   `tests/formal/latency.sh`.
 
-Release 3.0's targets against its two whole runs at 7.5 ns, run 16 (commit
-cf67a36; record `runs/run16_release_3_0.rst`, lines `runs/run16_signoff.txt`) and run 14 (7dea7fa;
-`runs/run14_signoff.txt`), beside release 2.0's run 13:
+Release 3.0's targets against run 18 (started at 4b4bff9, signed off at
+bd66a77; its sign-off was stopped during DRC after its `routing` check
+failed) and run 16 (cf67a36; `runs/run16_signoff.txt`), beside release 2.0's
+run 13:
 
-| Target | Release 3.0 target | Run 16 (7.5 ns) | Run 14 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
+| Target | Release 3.0 target | Run 18 (7.5 ns) | Run 16 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
 |---|---|---|---|---|---|
 | Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 7.5 ns | 8.333 ns | sign-off `sdc` |
-| Setup, slow corner with OCV | slack >= 0 in every mode | -0.326 ns (missed: the CORDIC's iteration, 34 endpoints) | -0.572 ns (missed: a 50-cell rebuffer chain) | +0.145 ns | sign-off `slack` |
-| Hold, slow and fast | slack >= 0 in every mode | +0.087 ns | +0.084 ns | +0.035 ns | sign-off `slack` |
-| Slew, capacitance, fanout | within limits | met | missed: two SRAM inputs over the tables' 0.595 ns | met | sign-off `electrical` |
-| Register skew, slow / fast | at most 0.375 ns | 0.464 ns (missed) / 0.175 ns | 0.447 ns (missed) / 0.172 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion | at most 3.0 ns | 2.344 to 2.808 ns at slow | 2.368 to 2.815 ns | 2.390 to 2.659 ns | own clock report |
-| Clock slew at typical | at most 150 ps | 130 ps | 136 ps | 146 ps | sign-off `clocks` |
-| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,666 nJ | 54,711 nJ | 55,398 nJ | sign-off `power`, `goals` |
-| Workload power | at most 52.7 mW | 44.24 mW | 44.28 mW | 40.35 mW | sign-off `power`, `goals` |
-| Idle power | at most 6.72 mW | 6.290 mW (b) | 6.337 mW (b) | 5.76 mW | `signoff/rcd_idle.toml` |
-| Frame figure | given | 7.463 mW | 7.509 mW | 6.95 mW | `scripts/frame_power.py` |
+| Setup, slow corner with OCV | slack >= 0 in every mode | +0.104 ns | -0.326 ns (missed: the CORDIC) | +0.145 ns | sign-off `slack` |
+| Hold, slow and fast | slack >= 0 in every mode | +0.078 ns | +0.087 ns | +0.035 ns | sign-off `slack` |
+| Slew, capacitance, fanout | within limits | met | met | met | sign-off `electrical` |
+| Register skew, slow / fast | at most 0.375 ns | 0.285 / 0.122 ns (c) | 0.464 ns (missed) / 0.175 ns | 0.270 / 0.124 ns | own clock report |
+| Clock insertion | at most 3.0 ns | 2.337 to 2.623 ns at slow (c) | 2.344 to 2.808 ns | 2.390 to 2.659 ns | own clock report |
+| Clock slew at typical | at most 150 ps | met | 130 ps | 146 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | not read (d) | 54,666 nJ | 55,398 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.38 mW (d) | 44.24 mW | 40.35 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | not run | 6.290 mW (b) | 5.76 mW | `signoff/rcd_idle.toml` |
+| Frame figure | given | not run | 7.463 mW | 6.95 mW | `scripts/frame_power.py` |
 | Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | 18,033 | bench `test=workload` |
-| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | same | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| IR drop | within 3% per rail | 0.043% | 0.045% | 0.042% / 0.044% | sign-off `ir` |
-| DRC and LVS | clean, the kit's extra rules included | clean | clean | clean | sign-off `drc`, `lvs` |
-| Outline, pins | 2.0's, fixed | 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's | same | same | sign-off `goals`, `rebuilt` |
-| Size | about 62,000 placed cells | 62,845 placed cells, 895,452 um2 | 62,923, 896,696 um2 | 60,300, 879,708 um2 | sign-off `size` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF FAIL, 28 passed; failed `slack`, `electrical` | SIGNOFF PASS, 30 passed | sign-off |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed (`bench`, `gatesim`, `coverage`, `mutants`) | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off |
+| IR drop | within 3% per rail | passed | 0.043% | 0.042% / 0.044% | sign-off `ir` |
+| Routing rules, DRC and LVS | clean, the kit's extra rules included | LVS clean; routing failed (9,663 Min_Area, 11 spacing: patches lost); DRC stopped | clean | clean | sign-off `routing`, `drc`, `lvs` |
+| Outline, pins | 2.0's, fixed | LEF and pin list equal to 2.0's; views rebuilt 5 of 5 | same | same | sign-off `goals`, `rebuilt` |
+| Sign-off | SIGNOFF PASS | stopped after `routing` failed | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF PASS, 30 passed | sign-off |
 
 (b) Taken with the idle window of f845383 on the run's layout: the run's own
 `make idle-power` stopped on the window set at 8.333 ns.
+(c) Our clock report on trial T20's layout, whose `final.v` and `final.def`
+are byte-equal to run 18's.
+(d) Summed from sign-off's instance table; the run stopped before its
+figures line.
 
 Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
-failing endpoints, -42.1 ns), trials T12 to T16, run 14 at 7dea7fa (sign-off
-failed: setup -0.572 ns through a 50-cell rebuffer chain, and the SRAM input
-slew), run 15 at e635510 (stopped in the ECO stage when its final database
-showed the SRAM input slew fault; its final extraction read -0.08 ns), and
-run 16 at cf67a36 (started 10:02): `SIGNOFF FAIL rcd (not signed off): 29
-passed; failed: slack`, at -0.326 ns on the CORDIC's iteration (a 36-bit
-ripple add behind the barrel shifter). Run 16's layout is
-`runs/run16_final.png`.
+failing endpoints, -42.1 ns), trials T12 to T20, runs 14 to 16 (record
+`runs/run16_release_3_0.rst`), run 17 at 459a27b (sign-off: setup -0.427 ns
+through an ECO buffer timed without its wire, clock slew 151.7 ps at a spare
+flop), run 18 (above) and run 19, which continues run 18's build at d4682e8
+from the ECO stage on (record `runs/run17_release_3_0.rst`).
 
 ## Release 2.0
 
@@ -248,11 +261,12 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at 0220ae1 in 1,374 s (23 minutes on 4 threads) with
-an empty HOME on this machine, and before that at 415b725 in 1,507 s; it had
-failed at 5766916 on the floorplan check's `check_setup`, which 415b725
-fixed. The commits after 0220ae1 add records, documents and
-`scripts/power_compare.py`, which CI does not run. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+CI: `.ci/run` passed at bd66a77 in 1,434 s (4 threads, empty HOME, on this
+machine), and before that at bd21f5a (1,273 s), 0220ae1 (1,374 s) and
+415b725 (1,507 s); it had failed at 5766916 on the floorplan check's
+`check_setup`, which 415b725 fixed. The commits after bd66a77 change the ECO
+stage's extraction (`flow/spef.tcl`, `flow/extract.tcl`, `flow/eco.tcl`),
+which CI does not run, and records and documents. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
 03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
@@ -263,27 +277,27 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Release 3.0 (7.5 ns) is not signed off. Run 16 (cf67a36) fails sign-off's
-  `slack` by 0.326 ns on the CORDIC's iteration, an internal path of one
-  unit that sizing cannot shorten; a restructured adder or a CORDIC that
-  iterates every other cycle is the next step (record of release 3.0, *Not
-  met*). Two whole runs at 7.5 ns have been made, so no slower grade is
-  released instead. Run 14 failed sign-off's `slack`
-  (-0.572 ns, a 50-cell rebuffer chain into the metric store's energy sum,
-  and the CORDIC's `y` paths) and `electrical` (two SRAM inputs above the
-  macro tables' 0.595 ns of slew); every other check passed, `drc`,
-  `power` (44.28 mW, 54,711 nJ on the workload at 7.5 ns), `gatesim` (the
-  locked bench on both netlists at 7.5 ns), `lvs`, `ir` and `mutants` among
-  them. The register skew at slow is over the 0.375 ns target in both runs
-  (clock report: 0.447 ns in run 14, 0.464 ns in run 16): the latest
-  registers sit under a deep branch of the free clock's tree that neither
-  the tree stage's gate balancing nor the ECO's balancer reaches. Run 16
-  carried the fixes for the rebuffer chains and the SRAM input slew, and
-  both held.
+- Release 3.0 (7.5 ns) is not signed off. Run 18 met setup (+0.104 ns),
+  hold (+0.078 ns), the clock slew and, by our clock report on the same
+  layout, the register skew (0.285 ns at slow), with its views rebuilt
+  5 of 5; it failed sign-off's `routing` check because the ECO's new rounds
+  extracted the block in their own session, which dropped the router's
+  patches (fixed in d4682e8). Run 19 continues run 18's build from the ECO
+  stage at d4682e8; its result is in the record and below when it ends.
+  Run 16 (cf67a36) failed `slack` by 0.326 ns on the CORDIC's iteration,
+  run 17 (459a27b) by 0.427 ns through an ECO buffer timed without its wire,
+  and run 14 (7dea7fa) by 0.572 ns through a rebuffer chain; each cause is
+  fixed in the flow. No slower grade is released instead.
+- `make release` has not run for release 3.0: it needs a signed-off layout
+  and its record first.
 - Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
   which the floorplan check's `check_setup` rejects, and with the idle window
   of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
   f845383) after those runs, so their `make signoff` fails those steps.
+- The ECO's electrical repair still times the nets of its new buffers on
+  their pins alone (placement estimates under the extraction stop the
+  resizer, T18); the minimum sg13g2_buf_4 and the sizing rounds against the
+  ECO's own extraction stand in for that.
 - The global-route stage reads data paths 0.6 to 0.7 ns worse than the tree
   stage and the final extraction (T15 probe: 1 to 2 fF more on each short
   net from the router's cell grid); its repair works against that margin.
@@ -297,8 +311,9 @@ Open:
   at a cumulative ratio of 212.7 against 200 (the kit's deck and sign-off's
   `antenna` check pass it; the sign-off tool's notes let up to 220 stand).
   Not repaired in 2.0's layout. Release 3.0's flow puts a diode by every SRAM
-  input: the same deck finds nothing on run 14's GDS, and on run 16's one
-  logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, listed.
+  input: the same deck finds nothing on run 14's GDS, on run 16's one
+  logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, and on runs
+  17's and 18's one gate at 200.8 (listed, not repaired).
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
