@@ -198,6 +198,32 @@ The stricter antenna deck on run 18's GDS marked the same gate as on run
 17's (cumulative ratio 200.8 against 200); that GDS lacks the patches, so
 the figure is listed as run 18's, not as a figure of a signed-off layout.
 
+Correlation of the stages' parasitics, run 18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/correlation.tcl`` on run 18's databases, as in the record of runs
+14 to 16 (registers' clock arrival without the SRAM clock pins and the
+scheduled registers; setup and hold of the flow's constraints over both
+corners):
+
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+Run, stage         Parasitics      Slow mean    Slow spread   Fast mean    Fast spread   Setup     Hold
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+18, tree           placement, 3.0  2.427        0.443         1.010        0.182         +0.062    +0.100
+18, global route   router, 3.0     2.459        0.444         1.036        0.182         -0.085    +0.099
+18, 12_final       extraction      2.444        0.453         1.030        0.195         +0.059    +0.082
+18, final (ECO)    extraction      2.445        0.285         1.031        0.122         +0.016    +0.078
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+
+The tree stage's register mean lies 0.017 ns from the extraction before the
+ECO and 0.018 ns from the final one; the spread at the tree stage (0.443 ns)
+matched the routed tree's before the ECO (0.453 ns), and the ECO's balancing
+then took it to 0.285 ns (33 leaf buffers for early registers, 2 buffers up
+for slew, 4 late leaves up). The final row's setup figure is the flow SDC's
+``rst_n`` bypass path into an antenna diode's pin (+0.016 ns), which exists
+only in the flow's constraints; the worst ``clk_core`` path reads +0.104 ns,
+as sign-off read it.
+
 Run 19
 ------
 
