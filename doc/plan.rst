@@ -488,16 +488,19 @@ does not change with the period.
 Where release 3.0 stands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 14, the first whole run at 7.5 ns, passed every sign-off check but
-``slack`` and ``electrical``: a rebuffer chain of 50 cells that the
-global-route repair had strung (-0.572 ns), and two SRAM inputs above the
-macro tables' 0.595 ns of slew. Its workload power is 44.28 mW and its
-workload energy 54,711 nJ, 1.2% below release 2.0's, so the speed grade costs
-no energy so far. The flow now takes chains out after every estimate-based
-repair and buffers slow SRAM inputs by their pins (run 16). The register
-skew at slow (0.447 ns in run 14, target 0.375 ns) is open: the late
-registers hang on the free clock's tree, which neither balancing step
-reaches. The record of release 3.0 in the runs folder follows each run.
+Run 14 failed on a 50-cell rebuffer chain and two slow SRAM inputs, run 16
+on the CORDIC's iteration adders (-0.326 ns), and run 17 on an ECO buffer
+timed without its wire (-0.427 ns) and a clock slew of 151.7 ps; each cause
+is fixed in the flow (sections above, *Clocking and reset*). Run 18 met
+setup (+0.104 ns) and hold (+0.078 ns) in every mode, the clock slew, the
+electrical limits and, by our clock report on the same layout, the register
+skew (0.285 ns at slow, 0.122 ns at fast), at 44.38 mW on the workload; it
+failed sign-off's routing check because the ECO's sizing rounds extracted
+the block in their own session, which drops the router's patches. Run 19
+continues run 18's build from the ECO stage with that fixed. The speed grade
+costs little energy: runs 14 and 16 drew 1.2% and 1.3% less workload
+energy than release 2.0 (plan target: at most 5% more). The record of
+release 3.0 in the runs folder follows each run.
 
 Wire parasitics of the flow's estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
