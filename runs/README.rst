@@ -124,6 +124,7 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 18        4b4bff9   global rt    -0.065     -0.06       +0.101     0         n/a    n/a          ``run17_release_3_0.rst``
 18        4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0      n/a          ``run17_release_3_0.rst``
 18        bd66a77   sign-off     +0.104     0.00        +0.078     n/a       n/a    n/a          ``run17_release_3_0.rst``
+19        d4682e8   ECO          stopped    n/a         n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

@@ -230,6 +230,17 @@ Run 19
 Run 19 continues run 18's clone and build at d4682e8: the stages before
 the ECO are reused by their content stamps (the final stage runs again,
 since its script's helper file changed, and writes the same database), and
-the ECO stage onward runs anew. Its views are committed from its own
-layout before its sign-off, as run 18's were from T20's.
+the ECO stage onward runs anew. It was in the ECO's detailed routing when
+the machine it ran on was shut down; its build folder went with the machine,
+and it gave no figure.
+
+Run 20
+------
+
+Run 20 is one ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_JOBS=8`` from an empty build folder in a fresh clone at 64d9b7d (the
+flow of d4682e8, the views of T20), started on the replacement machine. If
+its layout differs from T20's, sign-off's ``rebuilt`` check fails on the
+committed views; they are then committed from run 20's own layout and the
+clean run is repeated at that commit.
 

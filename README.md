@@ -143,8 +143,9 @@ Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T20, runs 14 to 16 (record
 `runs/run16_release_3_0.rst`), run 17 at 459a27b (sign-off: setup -0.427 ns
 through an ECO buffer timed without its wire, clock slew 151.7 ps at a spare
-flop), run 18 (above) and run 19, which continues run 18's build at d4682e8
-from the ECO stage on (record `runs/run17_release_3_0.rst`).
+flop), run 18 (above), run 19 (run 18's build from the ECO stage on at
+d4682e8, lost with its machine during the ECO's routing) and run 20, a clean
+sign-off run at 64d9b7d under way (record `runs/run17_release_3_0.rst`).
 
 ## Release 2.0
 
