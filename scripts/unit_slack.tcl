@@ -38,6 +38,7 @@ proc unit_of {name} {
         {^u_(ingest|slots|sweep|metric|peak|cancel|cordic|control|report|reset_sync)$} { return [lindex $match 1] }
         {^(rpt_|tone_|scan_out)} { return ports }
         {^spare_} { return spares }
+        {^ANTENNA_} { return diodes }
         {^_\d+_$} { return top_level }
     }
     error "unit_slack: no unit for $name"
