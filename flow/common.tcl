@@ -62,6 +62,22 @@ proc rebuffer_chain_cells {} {
     return $found
 }
 
+# Legalization that keeps the spare cells where the placement stage put them, so that a tree or repair buffer that lands
+# in a cluster pushes other cells aside instead. Run 20's tree stage moved spare_7_2_cell_3 by 19 um and left that
+# cluster 26.0 um wide against the spare plan's 25 (floorplan check, spare_spread). The spares are LOCKED only for the
+# call; the database keeps them PLACED.
+proc legalize {} {
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend spares $inst
+        }
+    }
+    detailed_placement
+    foreach inst $spares { $inst setPlacementStatus PLACED }
+}
+
 proc remove_rebuffer_chains {{parasitics placement}} {
     set chains [rebuffer_chain_cells]
     if {[llength $chains]} {

@@ -196,7 +196,7 @@ foreach item $gates {
     puts [format "%s: %d registers, %+.3f ns against the register mean" [$gate getName] [llength $pins] \
         [expr {[mean_arrival $pins slow] - $register_mean}]]
 }
-detailed_placement
+legalize
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -279,17 +279,17 @@ for {set round 0} {$round < $::queue_delay_max} {incr round} {
     if {!$changed} break
 }
 puts "scheduled gates: $queue_cells delay cells in front of the four bank queue gates and the peak search's"
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin
-detailed_placement
+legalize
 
 # Rebuffer chains out (flow/common.tcl), then hold again
 if {[remove_rebuffer_chains]} {
     repair_timing -hold -hold_margin $::hold_margin
-    detailed_placement
+    legalize
 }
 check_placement -verbose
 

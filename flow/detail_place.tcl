@@ -142,12 +142,12 @@ puts "SRAM outputs buffered by their pins: $macro_buffers"
 # coupling and the slow RC corner.
 estimate_parasitics -placement
 repair_design -cap_margin $::cap_margin
-detailed_placement
+legalize
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 remove_rebuffer_chains
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

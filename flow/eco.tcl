@@ -81,7 +81,7 @@ unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_sram_input_slew
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -128,7 +128,7 @@ while {$touched && $eco_round <= 2} {
     set before [net_pins]
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
-    detailed_placement
+    legalize
     check_placement -verbose
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

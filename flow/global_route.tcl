@@ -48,7 +48,7 @@ foreach inst [concat [masters_named $::bank_master] [masters_named $::metric_mas
 }
 puts "SRAM input diodes: $diodes"
 global_connect
-detailed_placement
+legalize
 check_placement -verbose
 
 global_route -congestion_report_file $::build_dir/reports/9_congestion.rpt -verbose
@@ -64,7 +64,7 @@ repair_sram_input_slew
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 remove_rebuffer_chains global_routing
 repair_timing -hold -hold_margin $::hold_margin
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $::build_dir/reports/9_congestion_repaired.rpt
 check_placement -verbose
 
