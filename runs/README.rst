@@ -125,6 +125,12 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 18        4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0      n/a          ``run17_release_3_0.rst``
 18        bd66a77   sign-off     +0.104     0.00        +0.078     n/a       n/a    n/a          ``run17_release_3_0.rst``
 19        d4682e8   ECO          stopped    n/a         n/a        n/a       n/a    n/a          ``run17_release_3_0.rst``
+20        64d9b7d   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run20_release_3_0.rst``
+20        64d9b7d   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run20_release_3_0.rst``
+20        64d9b7d   global rt    -0.065     -0.06       +0.101     0         n/a    n/a          ``run20_release_3_0.rst``
+20        64d9b7d   final        +0.059     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
+20        64d9b7d   ECO          +0.104     0.00        +0.078     n/a       0      n/a          ``run20_release_3_0.rst``
+20        64d9b7d   sign-off     +0.104     0.00        +0.078     n/a       0      894,271      ``run20_signoff.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

@@ -244,3 +244,6 @@ its layout differs from T20's, sign-off's ``rebuilt`` check fails on the
 committed views; they are then committed from run 20's own layout and the
 clean run is repeated at that commit.
 
+Run 20's layout equalled T20's, its views passed the ``rebuilt`` check, and
+it ended in SIGNOFF PASS; its record is ``run20_release_3_0.rst``.
+
