@@ -10,8 +10,9 @@ goes to the baseband top as a hard block with its views.
 
 Two speed grades: release 2.0 (commit f42f91d) is signed off at 120 MHz
 (8.333 ns) and is the released block. Release 3.0, the 133 MHz grade
-(7.5 ns), is work in progress on `main`: its flow is in, and it is not yet
-signed off (section *Release 3.0*).
+(7.5 ns), is work in progress on `main`: run 20 ended in SIGNOFF PASS at
+7.5 ns, but its layout misses our spare plan in one cluster, so it is not
+released (section *Release 3.0*).
 
 ![Routed layout of release 2.0 from run 13](runs/run13_final.png)
 
@@ -57,7 +58,7 @@ scheduled registers (bank queues, peak search) out of the skew; its record
 gave 1.794 to 2.088 ns and 0.294 and 0.134 ns. Run 9's figures are as
 recorded then, with ideal wires.
 
-## Release 3.0 (in progress, not signed off)
+## Release 3.0 (in progress: sign-off passed in run 20, not released)
 
 Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
 2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
@@ -107,45 +108,50 @@ What changed, all in synthesis, the flow and the constraints (the RTL is 2.0's):
   register to the accumulator, the accumulate in one cycle) in
   `tests/formal/latency.sh`.
 
-Release 3.0's targets against run 18 (started at 4b4bff9, signed off at
-bd66a77; its sign-off was stopped during DRC after its `routing` check
-failed) and run 16 (cf67a36; `runs/run16_signoff.txt`), beside release 2.0's
-run 13:
+Release 3.0's targets against run 20 (one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder in a fresh clone at 64d9b7d; record
+`runs/run20_release_3_0.rst`, lines in `runs/run20_signoff.txt`) and run 16
+(cf67a36; `runs/run16_signoff.txt`), beside release 2.0's run 13:
 
-| Target | Release 3.0 target | Run 18 (7.5 ns) | Run 16 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
+| Target | Release 3.0 target | Run 20 (7.5 ns) | Run 16 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
 |---|---|---|---|---|---|
 | Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 7.5 ns | 8.333 ns | sign-off `sdc` |
 | Setup, slow corner with OCV | slack >= 0 in every mode | +0.104 ns | -0.326 ns (missed: the CORDIC) | +0.145 ns | sign-off `slack` |
 | Hold, slow and fast | slack >= 0 in every mode | +0.078 ns | +0.087 ns | +0.035 ns | sign-off `slack` |
 | Slew, capacitance, fanout | within limits | met | met | met | sign-off `electrical` |
-| Register skew, slow / fast | at most 0.375 ns | 0.285 / 0.122 ns (c) | 0.464 ns (missed) / 0.175 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion | at most 3.0 ns | 2.337 to 2.623 ns at slow (c) | 2.344 to 2.808 ns | 2.390 to 2.659 ns | own clock report |
-| Clock slew at typical | at most 150 ps | met | 130 ps | 146 ps | sign-off `clocks` |
-| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | not read (d) | 54,666 nJ | 55,398 nJ | sign-off `power`, `goals` |
-| Workload power | at most 52.7 mW | 44.38 mW (d) | 44.24 mW | 40.35 mW | sign-off `power`, `goals` |
-| Idle power | at most 6.72 mW | not run | 6.290 mW (b) | 5.76 mW | `signoff/rcd_idle.toml` |
-| Frame figure | given | not run | 7.463 mW | 6.95 mW | `scripts/frame_power.py` |
+| Register skew, slow / fast | at most 0.375 ns | 0.285 / 0.122 ns | 0.464 ns (missed) / 0.175 ns | 0.270 / 0.124 ns | own clock report |
+| Clock insertion | at most 3.0 ns | 2.337 to 2.623 ns at slow | 2.344 to 2.808 ns | 2.390 to 2.659 ns | own clock report |
+| Clock slew at typical | at most 150 ps | 115 ps | 130 ps | 146 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,839 nJ | 54,666 nJ | 55,398 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.38 mW | 44.24 mW | 40.35 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | 6.392 mW | 6.290 mW (b) | 5.76 mW | `make idle-power` |
+| Frame figure | given | 7.565 mW | 7.463 mW | 6.95 mW | `scripts/frame_power.py` |
 | Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | 18,033 | bench `test=workload` |
-| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed (`bench`, `gatesim`, `coverage`, `mutants`) | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off |
-| IR drop | within 3% per rail | passed | 0.043% | 0.042% / 0.044% | sign-off `ir` |
-| Routing rules, DRC and LVS | clean, the kit's extra rules included | LVS clean; routing failed (9,663 Min_Area, 11 spacing: patches lost); DRC stopped | clean | clean | sign-off `routing`, `drc`, `lvs` |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed (`bench`, `gatesim`, `coverage`, `mutants`; our mutant tests) | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off, `make mutant-tests` |
+| IR drop | within 3% per rail | 0.059% / 0.045% | 0.043% | 0.042% / 0.044% | sign-off `ir` |
+| Routing rules, DRC and LVS | clean, the kit's extra rules included | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
 | Outline, pins | 2.0's, fixed | LEF and pin list equal to 2.0's; views rebuilt 5 of 5 | same | same | sign-off `goals`, `rebuilt` |
-| Sign-off | SIGNOFF PASS | stopped after `routing` failed | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF PASS, 30 passed | sign-off |
+| Starting utilization | stated, growth explained | 45.8% at the floorplan, 49.3% routed (cell area +1.7% on 2.0, record) | 49.3% routed | 45.4%, 48.8% | floorplan check |
+| Spare cells | 540 in 54 clusters, each within 25 um (plan) | 540 in 54, one cluster 26.0 um wide (missed) | 14.1 um | met | floorplan check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF PASS, 30 passed | sign-off |
 
 (b) Taken with the idle window of f845383 on the run's layout: the run's own
 `make idle-power` stopped on the window set at 8.333 ns.
-(c) Our clock report on trial T20's layout, whose `final.v` and `final.def`
-are byte-equal to run 18's.
-(d) Summed from sign-off's instance table; the run stopped before its
-figures line.
+
+Run 20 is the first whole run of 3.0 that ends in SIGNOFF PASS, and every
+own check but one passed. The floorplan check failed its `spare_spread`: the
+tree stage's legalization had moved spare cells, one cluster 19 um apart.
+Since 664ae1d every legalization keeps the spare cells in place; run 21 runs
+that flow from an empty build folder, and since its layout differs, its
+views are committed and a last clean run repeats it at that commit.
+`make release` has not yet run for 3.0.
 
 Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T20, runs 14 to 16 (record
-`runs/run16_release_3_0.rst`), run 17 at 459a27b (sign-off: setup -0.427 ns
-through an ECO buffer timed without its wire, clock slew 151.7 ps at a spare
-flop), run 18 (above), run 19 (run 18's build from the ECO stage on at
-d4682e8, lost with its machine during the ECO's routing) and run 20, a clean
-sign-off run at 64d9b7d under way (record `runs/run17_release_3_0.rst`).
+`runs/run16_release_3_0.rst`), runs 17 to 19 (`runs/run17_release_3_0.rst`:
+run 17 missed setup through an ECO buffer timed without its wire, run 18
+lost the router's patches, run 19 was lost with its machine) and run 20
+(`runs/run20_release_3_0.rst`).
 
 ## Release 2.0
 
@@ -262,12 +268,12 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at bd66a77 in 1,434 s (4 threads, empty HOME, on this
-machine), and before that at bd21f5a (1,273 s), 0220ae1 (1,374 s) and
-415b725 (1,507 s); it had failed at 5766916 on the floorplan check's
-`check_setup`, which 415b725 fixed. The commits after bd66a77 change the ECO
-stage's extraction (`flow/spef.tcl`, `flow/extract.tcl`, `flow/eco.tcl`),
-which CI does not run, and records and documents. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+CI: `.ci/run` passed at 64d9b7d in 1,032 s (4 threads, empty HOME, on the
+replacement machine), and before that at bd66a77 (1,434 s), bd21f5a
+(1,273 s), 0220ae1 (1,374 s) and 415b725 (1,507 s); it had failed at 5766916
+on the floorplan check's `check_setup`, which 415b725 fixed. The commits
+after 64d9b7d change the flow's legalization (664ae1d) and records and
+documents. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
 03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
@@ -278,19 +284,18 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Release 3.0 (7.5 ns) is not signed off. Run 18 met setup (+0.104 ns),
-  hold (+0.078 ns), the clock slew and, by our clock report on the same
-  layout, the register skew (0.285 ns at slow), with its views rebuilt
-  5 of 5; it failed sign-off's `routing` check because the ECO's new rounds
-  extracted the block in their own session, which dropped the router's
-  patches (fixed in d4682e8). Run 19 continues run 18's build from the ECO
-  stage at d4682e8; its result is in the record and below when it ends.
-  Run 16 (cf67a36) failed `slack` by 0.326 ns on the CORDIC's iteration,
-  run 17 (459a27b) by 0.427 ns through an ECO buffer timed without its wire,
-  and run 14 (7dea7fa) by 0.572 ns through a rebuffer chain; each cause is
-  fixed in the flow. No slower grade is released instead.
-- `make release` has not run for release 3.0: it needs a signed-off layout
-  and its record first.
+- Release 3.0 (7.5 ns) is not released. Run 20 (64d9b7d, clean) ended in
+  SIGNOFF PASS with setup +0.104 ns, hold +0.078 ns, register skew 0.285 ns
+  and 54,839 nJ, but our floorplan check failed `spare_spread` (cluster
+  `spare_7_2` 26.0 um wide against the plan's 25 um, moved by the tree
+  stage's legalization). The flow keeps the spares in place since 664ae1d;
+  run 21 and a clean run at the commit of its views follow. Before run 20:
+  run 18 failed sign-off's `routing` check (the ECO's rounds dropped the
+  router's patches, fixed in d4682e8), run 17 (459a27b) failed `slack` by
+  0.427 ns through an ECO buffer timed without its wire, run 16 (cf67a36) by
+  0.326 ns on the CORDIC's iteration, run 14 (7dea7fa) by 0.572 ns through a
+  rebuffer chain; each cause is fixed in the flow.
+- `make release` has not run for release 3.0.
 - Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
   which the floorplan check's `check_setup` rejects, and with the idle window
   of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
@@ -314,7 +319,7 @@ Open:
   Not repaired in 2.0's layout. Release 3.0's flow puts a diode by every SRAM
   input: the same deck finds nothing on run 14's GDS, on run 16's one
   logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, and on runs
-  17's and 18's one gate at 200.8 (listed, not repaired).
+  17's, 18's and 20's one gate at 200.8 (listed, not repaired).
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
