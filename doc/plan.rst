@@ -489,18 +489,20 @@ Where release 3.0 stands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 14 failed on a 50-cell rebuffer chain and two slow SRAM inputs, run 16
-on the CORDIC's iteration adders (-0.326 ns), and run 17 on an ECO buffer
-timed without its wire (-0.427 ns) and a clock slew of 151.7 ps; each cause
-is fixed in the flow (sections above, *Clocking and reset*). Run 18 met
-setup (+0.104 ns) and hold (+0.078 ns) in every mode, the clock slew, the
-electrical limits and, by our clock report on the same layout, the register
-skew (0.285 ns at slow, 0.122 ns at fast), at 44.38 mW on the workload; it
-failed sign-off's routing check because the ECO's sizing rounds extracted
-the block in their own session, which drops the router's patches. Run 19
-continues run 18's build from the ECO stage with that fixed. The speed grade
-costs little energy: runs 14 and 16 drew 1.2% and 1.3% less workload
-energy than release 2.0 (plan target: at most 5% more). The record of
-release 3.0 in the runs folder follows each run.
+on the CORDIC's iteration adders (-0.326 ns), run 17 on an ECO buffer timed
+without its wire (-0.427 ns) and a clock slew of 151.7 ps, and run 18 on the
+router's patches that the ECO's sizing rounds dropped; each cause is fixed in
+the flow (sections above, *Clocking and reset*). Run 20, one clean run at
+64d9b7d, ended in SIGNOFF PASS at 7.5 ns: setup +0.104 ns and hold
++0.078 ns in every mode, register skew 0.285 ns at slow and 0.122 ns at
+fast, 44.38 mW and 54,839 nJ on the workload (1.0% below release 2.0; plan
+target at most 5% above), idle 6.392 mW. Our floorplan check failed on it:
+the tree stage's legalization had moved spare cells, and one cluster came
+out 26.0 um wide against the spare plan's 25 um. Since 664ae1d every
+legalization after the spares are placed holds them (``legalize`` in
+``flow/common.tcl``), and the release run is made with that flow. The RTL is
+release 2.0's (freeze above); run 20's bench, coverage and mutants passed
+on it. The record of release 3.0 in the runs folder follows each run.
 
 Wire parasitics of the flow's estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
