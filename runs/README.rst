@@ -131,6 +131,12 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 20        64d9b7d   final        +0.059     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
 20        64d9b7d   ECO          +0.104     0.00        +0.078     n/a       0      n/a          ``run20_release_3_0.rst``
 20        64d9b7d   sign-off     +0.104     0.00        +0.078     n/a       0      894,271      ``run20_signoff.txt``
+21        664ae1d   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run20_release_3_0.rst``
+21        664ae1d   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run20_release_3_0.rst``
+21        664ae1d   global rt    -0.064     -0.06       +0.096     0         n/a    n/a          ``run20_release_3_0.rst``
+21        664ae1d   final        +0.001     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
+21        664ae1d   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
+21        664ae1d   sign-off     stopped    n/a         n/a        n/a       n/a    n/a          ``run20_release_3_0.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

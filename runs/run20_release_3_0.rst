@@ -247,8 +247,25 @@ Run 21
 Run 21 is one ``make signoff SIGNOFF_FLAGS=--record THREADS=8
 SIGNOFF_JOBS=8`` from an empty build folder in a fresh clone at 664ae1d
 (run 20's flow with the spare cells held in place at every legalization),
-started at 19:49. Its placement and tree stages read as run 20's (-0.417 and
-+0.062 ns); its global route -0.064 ns, hold +0.096 ns, no overflow. Its
-views are expected to differ from the committed ones (T20's), since the
-legalizations now place other cells around the spares; they are then
-committed from run 21's layout and the clean run is repeated at that commit.
+started at 19:49. Its placement and tree stages read as run 20's (-0.417
+and +0.062 ns); global route -0.064 ns, hold +0.096 ns, no overflow; the
+final extraction +0.001 ns, hold +0.082 ns. The ECO balanced the tree from
+0.481 to 0.283 ns of register skew at slow (33 leaf buffers, 2 buffers up
+for slew, 9 late leaves up), repaired, routed 338 nets again, and its sizing
+rounds read -0.533 ns on the first extraction (+0.138 ns after sizing, 4
+nets routed again) and +0.137 ns on the second, hold +0.082 ns. The views
+were built at 20:49: the LEF, the pin list and the SDC view equal the
+committed ones, and both Liberty models differ (250 entries at slow, 173 at
+fast), as expected of a new layout.
+
+Its sign-off, stopped by us at 20:58 to free the cores for run 22, had
+passed every check that had ended (``slack`` with setup +0.0975 ns at slow
+from ``rpt_ready`` into ``u_report.rpt_data[41]`` and hold +0.082 ns at
+fast, ``electrical``, ``clocks``, ``routing``, ``sdc``, ``macros`` and the
+rest of the first 20) except ``rebuilt``, which failed on the two Liberty
+models, as expected. The floorplan check on its final database, run by hand,
+passed all items, ``spare_spread`` with a cluster radius of 13.8 um.
+
+Run 21's Liberty models are committed at 5421a3d. Run 22 is one ``make
+signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8`` from an empty
+build folder in a fresh clone at 5421a3d, started at 20:50.
