@@ -258,7 +258,7 @@ were built at 20:49: the LEF, the pin list and the SDC view equal the
 committed ones, and both Liberty models differ (250 entries at slow, 173 at
 fast), as expected of a new layout.
 
-Its sign-off, stopped by us at 20:58 to free the cores for run 22, had
+Its sign-off, stopped by us at 20:57 to free the cores for run 22, had
 passed every check that had ended (``slack`` with setup +0.0975 ns at slow
 from ``rpt_ready`` into ``u_report.rpt_data[41]`` and hold +0.082 ns at
 fast, ``electrical``, ``clocks``, ``routing``, ``sdc``, ``macros`` and the
