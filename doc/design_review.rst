@@ -142,3 +142,29 @@ D5    The clock report, the gate report and the       medium    ``read_routed_pa
       corner uses, so they timed ideal wires: 2.0's             sign-off do.
       insertion figures were 0.6 ns low.
 ====  ==============================================  ========  ==============================================  ==============================================
+
+Findings D1 to D5 in release 3.0's sign-off run
+-----------------------------------------------
+
+Run 22 (layout of 5421a3d, record ``runs/run20_release_3_0.rst``) is the run
+that signs release 3.0 off. What it shows for each finding:
+
+* D1: ``scripts/correlation.tcl`` on run 22's databases puts the tree
+  stage's register mean at 2.427 ns at slow against 2.437 ns extracted
+  before the ECO and 2.438 ns after it (within 0.011 ns). The ECO's balancer
+  still trimmed the routed tree: 33 leaf buffers for early registers, 2
+  clock buffers up for slew and 9 late leaves up, from 0.481 to 0.283 ns of
+  register skew at slow.
+* D2: sign-off's ``slack`` passed at +0.097 ns; the worst setup path is the
+  ``rpt_ready`` port into the report queue, and the ECO stage adds no delay
+  buffer for the queue gates (the tree stage's scheduled gates do it).
+* D3: the stricter deck on run 22's final GDS marks one SRAM input, tone
+  bank 1's ``B_ADDR[2]``, at 201.9 against 200, and one logic gate at 201.8.
+  That input is driven by an SRAM input buffer that the flow adds after the
+  diodes, and the 54 nets of those buffers carry no diode. The finding is
+  therefore fixed for the inputs that the placement's nets reach, not for
+  these 54; it is listed in the README's open list.
+* D4: our mutant tests in run 22's ``make signoff`` killed mutant 15 and
+  caught the 24 held-open gates; no gate was added.
+* D5: run 22's clock report and gate report read the extraction per corner
+  (skew 0.283 ns at slow, 0.124 ns at fast).

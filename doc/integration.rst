@@ -105,11 +105,12 @@ so the router will not enforce the wide rule.
 Clock
 -----
 
-``clk`` carries ``clk_core`` (8.333 ns) in service and ``clk_scan`` (40 ns) in
-test. The tree inside the block is built from the pin, so the block is one
-clock sink with the insertion delay and skew of the table of figures. The SRAM
-clock pins are tapped about 0.3 to 0.4 ns ahead of the register mean on
-purpose. The top's tree should treat the pin as a sink with that insertion
+``clk`` carries ``clk_core`` (8.333 ns in release 2.0, 7.5 ns in release
+3.0) in service and ``clk_scan`` (40 ns) in test. The tree inside the block
+is built from the pin, so the block is one clock sink with the insertion
+delay and skew of the table of figures (release 3.0: its own table in
+*Release 3.0*). The SRAM clock pins are tapped ahead of the register mean on
+purpose (2.0: about 0.3 to 0.85 ns; 3.0: 0.98 to 1.14 ns at slow). The top's tree should treat the pin as a sink with that insertion
 delay, so that the demapper's and the MAC link's registers are clocked at the
 block's register mean.
 
@@ -243,7 +244,7 @@ compared by sign-off's rebuilt check with release 2.0's files.
 
 Inside the block, three things differ from 2.0 that the top sees in the views:
 
-* The SRAM clock pins are tapped about 0.9 ns or more ahead of the register
+* The SRAM clock pins are tapped 0.98 to 1.14 ns ahead of the register
   mean at the slow corner (2.0: 0.3 to 0.85 ns), for the tone banks' reads.
 * Two groups of registers are clocked late on purpose: the four bank queues'
   and the peak search's (useful skew). Both are internal; no port path
@@ -259,6 +260,33 @@ Which grade the baseband takes: the 120 MHz baseband revision keeps release
 2.0, whose layout is signed off at 8.333 ns and draws less power at that
 clock; the 133 MHz revision takes release 3.0. Both are built from their own
 commits (README).
+
+Release 3.0's figures are from run 22, its sign-off run (layout of 5421a3d,
+released at 8fb2218). They replace the table of figures below, which is
+release 2.0's, for a top that takes 3.0.
+
+==================================  ===============================================  =========================
+Figure                              Value                                            Source
+==================================  ===============================================  =========================
+Period of ``clk_core``              7.5 ns (133 MHz)                                 ``rcd_func.sdc``
+Die                                 2039.04 x 1576.26 um, as 2.0                     sign-off ``placement``
+Static IR drop                      0.059% (VDD), 0.045% (VSS), limit 3%             sign-off ``ir``
+Power on the workload               44.40 mW at typ_1p20V_25C (54,862 nJ)            sign-off ``power``
+Power idle, between regions         6.413 mW at typ_1p20V_25C                        ``make idle-power``
+Clock insertion, slow               2.332 to 2.615 ns, mean 2.438 ns                 ``scripts/clock_report.tcl``
+Register skew, slow                 0.283 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
+Clock insertion, fast               0.988 to 1.112 ns, mean 1.029 ns                 ``scripts/clock_report.tcl``
+Register skew, fast                 0.124 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
+SRAM clocks against the register    0.98 to 1.14 ns early at slow, 0.42 to 0.47 ns   ``scripts/clock_report.tcl``
+mean                                early at fast
+Scheduled registers (bank queues,   0.31 to 0.60 ns late at slow, 0.12 to 0.26 ns   ``scripts/clock_report.tcl``
+peak search)                        late at fast
+Worst setup slack                   +0.097 ns, slow corner (``rpt_ready`` port)      sign-off ``slack``
+Worst hold slack                    +0.082 ns, fast corner                           sign-off ``slack``
+Model against block, slow           setup +0.7 ps, hold -0.6 ps (``rpt_data[15]``)   ``make check-liberty``
+Model against block, fast           setup +0.7 ps (``rpt_data[4]``), hold -0.6 ps    ``make check-liberty``
+                                    (``scan_out[1]``)
+==================================  ===============================================  =========================
 
 Release 2.0
 -----------

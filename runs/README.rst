@@ -137,6 +137,13 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 21        664ae1d   final        +0.001     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
 21        664ae1d   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
 21        664ae1d   sign-off     stopped    n/a         n/a        n/a       n/a    n/a          ``run20_release_3_0.rst``
+22        5421a3d   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run20_release_3_0.rst``
+22        5421a3d   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run20_release_3_0.rst``
+22        5421a3d   global rt    -0.064     -0.06       +0.096     0         n/a    n/a          ``run20_release_3_0.rst``
+22        5421a3d   final        +0.001     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
+22        5421a3d   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
+22        5421a3d   sign-off     +0.097     0.00        +0.082     n/a       0      894,418      ``run22_signoff.txt``
+22        8fb2218   release      +0.097     0.00        +0.082     n/a       0      894,418      ``run22_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

@@ -9,64 +9,37 @@ IHP SG13G2 with four two-port tone banks and one single-port metric store, and
 goes to the baseband top as a hard block with its views.
 
 Two speed grades: release 2.0 (commit f42f91d) is signed off at 120 MHz
-(8.333 ns) and is the released block. Release 3.0, the 133 MHz grade
-(7.5 ns), is work in progress on `main`: run 20 ended in SIGNOFF PASS at
-7.5 ns, but its layout misses our spare plan in one cluster, so it is not
-released (section *Release 3.0*).
+(8.333 ns), and release 3.0 (commit 8fb2218, layout of run 22) is signed off
+at 133 MHz (7.5 ns), with the same function, macros, outline, pins and power
+grid (section *Release 3.0*). The 120 MHz baseband revision takes 2.0, the
+133 MHz revision 3.0.
 
-![Routed layout of release 2.0 from run 13](runs/run13_final.png)
+![Routed layout of release 3.0 from run 22](runs/run22_final.png)
 
-The picture is release 2.0's layout from run 13: the four tone banks in the
+The picture is release 3.0's layout from run 22: the four tone banks in the
 corners, the metric store on the west edge, the 153 pins centred on the
-south edge and the 54 spare-cell clusters (magenta).
+south edge and the 54 spare-cell clusters (magenta). Release 2.0's layout
+(run 13) looks the same at this scale (`runs/run13_final.png`).
 
-## Targets and results
-
-Every figure is from run 13, one `make signoff SIGNOFF_FLAGS=--record` from
-an empty build folder in a fresh clone at commit 03c1f50, from start to end.
-Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
-1.1's figures are from run 9.
-
-| Target | Specification | Run 13 (release 2.0) | Run 9 (release 1.1) | Source |
-|---|---|---|---|---|
-| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
-| Bench runs against the model | all pass, testbench locked | 12 of 12, on RTL and both netlists | 12 of 12 | sign-off `lock`, `bench`, `gatesim` |
-| Line and branch coverage | 90% each | 100% and 98.3% | 100% and 98.3% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | 90% and 80%; survivors 2, 8, 25, 94, 96 and 99 proved, 93 killed by our own test | 86.7% and 85% | sign-off `mutants`, `make formal`, `make mutant-tests` |
-| Workload power, typical corner | at most 52.7 mW (10% below 1.1) | 40.35 mW (31% below) | 58.55 mW | sign-off `power`, `goals` |
-| Idle power, typical corner | at least 50% below 1.1 | 5.76 mW (82% below) | 32.49 mW | `make idle-power` (sign-off `power` on the idle case) |
-| Frame figure, 5 ms with one four-user region | given for 1.1 and 2.0 | 6.95 mW (79% below) | 33.39 mW | `scripts/frame_power.py` |
-| clk_core 120 MHz setup, slow corner with OCV | slack >= 0, no worse than 1.1 | +0.145 ns (turn-back path into a bank queue; 0.018 ns below 1.1, see *Open*) | +0.163 ns (`rpt_ready` path) | sign-off `slack`, all modes |
-| Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.035 ns | +0.032 ns | sign-off `slack`, all modes |
-| Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
-| Slew, capacitance, fanout, port buffers | within limits | met; clock slew 146 ps against 150 ps at typical | met | sign-off `electrical`, `clocks` |
-| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 2.390 to 2.659 ns at slow; skew 0.270 ns at slow, 0.124 ns at fast (sign-off's own figure 0.303 ns) (a) | 1.401 to 1.746 ns; 0.345 and 0.154 ns (a) | own clock report |
-| Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
-| Starting utilization | 46%, within a point | 45.4% (48.8% routed) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
-| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,300 placed cells, 50,117 logic cells, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
-| Pins | south edge, stated order, 2 um pitch | all 153 pass; LEF and pin list byte-identical to 1.1's | all 153 | floorplan check, sign-off `rebuilt` |
-| Signals on Metal2 to Metal5, no TopMetal2 | yes | yes | yes | floorplan check, sign-off `routing` |
-| Static IR drop | within 3% per rail | 0.042% (VDD) and 0.044% (VSS) at 40.4 mW, fed at assumed TopMetal2 crossings | 0.048% and 0.043% at 58.6 mW | sign-off `power`, `ir` |
-| DRC and LVS | clean, the kit's extra rules included | clean, the kit's 862 rules in KLayout | clean | sign-off `drc`, `lvs` |
-| Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `runs/run13_signoff.txt` |
-
-(a) Up to release 2.0 the clock report timed the extraction with ideal
-wires (design review D5). Run 13's figures in this row were taken again with
-3.0's clock report, which reads the extraction per corner and leaves the
-scheduled registers (bank queues, peak search) out of the skew; its record
-gave 1.794 to 2.088 ns and 0.294 and 0.134 ns. Run 9's figures are as
-recorded then, with ideal wires.
-
-## Release 3.0 (in progress: sign-off passed in run 20, not released)
+## Release 3.0 (133 MHz): targets and results
 
 Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
 2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
 under the same locked limits and the locked testbench (plan, *Speed grade*;
-records `runs/run16_release_3_0.rst` and `runs/run17_release_3_0.rst`; the
-measurement before any change in `runs/m1_speed_measure.rst`). The 120 MHz
-baseband revision keeps release 2.0; the 133 MHz revision is to take release
-3.0 once it is signed off.
+records `runs/run16_release_3_0.rst`, `runs/run17_release_3_0.rst` and
+`runs/run20_release_3_0.rst`; the measurement before any change in
+`runs/m1_speed_measure.rst`). It is signed off by run 22, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at
+5421a3d, from start to end on 8 threads, and released at 8fb2218, which adds
+run 22's figures (`runs/signoff.csv`) and picture to 5421a3d.
+
+Which grade the baseband takes: the 120 MHz baseband revision keeps release
+2.0, which is signed off at 8.333 ns with more setup margin there and draws
+less power at that clock (40.35 against 44.40 mW on the workload); the
+133 MHz revision takes release 3.0, the only one timed at 7.5 ns. The top
+takes again every view of 3.0: the GDS, the netlist, both SPEF files, both
+Liberty models and the SDC view at 7.5 ns; the LEF abstract and the pin list
+are byte-equal to 2.0's (integration notes, *Release 3.0*).
 
 What changed, all in synthesis, the flow and the constraints (the RTL is 2.0's):
 
@@ -107,51 +80,86 @@ What changed, all in synthesis, the flow and the constraints (the RTL is 2.0's):
 - Proofs of the two fixed latencies (six cycles from the bank address
   register to the accumulator, the accumulate in one cycle) in
   `tests/formal/latency.sh`.
+- Every legalization after the spare cells are placed holds them in place
+  (`legalize` in `flow/common.tcl`, 664ae1d): run 20's tree stage had moved
+  one cluster 26.0 um wide against the spare plan's 25 um.
 
-Release 3.0's targets against run 20 (one `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder in a fresh clone at 64d9b7d; record
-`runs/run20_release_3_0.rst`, lines in `runs/run20_signoff.txt`) and run 16
-(cf67a36; `runs/run16_signoff.txt`), beside release 2.0's run 13:
+Release 3.0's targets against run 22 (commit 5421a3d; lines in
+`runs/run22_signoff.txt`) and run 20 (64d9b7d, the same flow before the
+spare cells were held; `runs/run20_signoff.txt`), beside release 2.0's run 13:
 
-| Target | Release 3.0 target | Run 20 (7.5 ns) | Run 16 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
+| Target | Release 3.0 target | Run 22 (3.0, 7.5 ns) | Run 20 (7.5 ns) | Run 13 (2.0, 8.333 ns) | Source |
 |---|---|---|---|---|---|
 | Period | clk_core 7.5 ns (specification: at most 8.333 ns) | 7.5 ns | 7.5 ns | 8.333 ns | sign-off `sdc` |
-| Setup, slow corner with OCV | slack >= 0 in every mode | +0.104 ns | -0.326 ns (missed: the CORDIC) | +0.145 ns | sign-off `slack` |
-| Hold, slow and fast | slack >= 0 in every mode | +0.078 ns | +0.087 ns | +0.035 ns | sign-off `slack` |
+| Setup, slow corner with OCV | slack >= 0 in every mode | +0.097 ns (`rpt_ready` into the report queue) | +0.104 ns | +0.145 ns | sign-off `slack` |
+| Hold, slow and fast | slack >= 0 in every mode | +0.082 ns | +0.078 ns | +0.035 ns | sign-off `slack` |
+| Scan shift and capture | met at 25 MHz | met (setup +26.8 ns, hold +0.082 ns) | met | met | sign-off `slack` |
 | Slew, capacitance, fanout | within limits | met | met | met | sign-off `electrical` |
-| Register skew, slow / fast | at most 0.375 ns | 0.285 / 0.122 ns | 0.464 ns (missed) / 0.175 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion | at most 3.0 ns | 2.337 to 2.623 ns at slow | 2.344 to 2.808 ns | 2.390 to 2.659 ns | own clock report |
-| Clock slew at typical | at most 150 ps | 115 ps | 130 ps | 146 ps | sign-off `clocks` |
-| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,839 nJ | 54,666 nJ | 55,398 nJ | sign-off `power`, `goals` |
-| Workload power | at most 52.7 mW | 44.38 mW | 44.24 mW | 40.35 mW | sign-off `power`, `goals` |
-| Idle power | at most 6.72 mW | 6.392 mW | 6.290 mW (b) | 5.76 mW | `make idle-power` |
-| Frame figure | given | 7.565 mW | 7.463 mW | 6.95 mW | `scripts/frame_power.py` |
+| Register skew, slow / fast | at most 0.375 ns | 0.283 / 0.124 ns | 0.285 / 0.122 ns | 0.270 / 0.124 ns | own clock report |
+| Clock insertion | at most 3.0 ns | 2.332 to 2.615 ns at slow | 2.337 to 2.623 ns | 2.390 to 2.659 ns | own clock report |
+| Clock slew at typical | at most 150 ps | 117 ps | 115 ps | 146 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,862 nJ (1.0% below 2.0) | 54,839 nJ | 55,398 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.40 mW | 44.38 mW | 40.35 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | 6.413 mW | 6.392 mW | 5.76 mW | `make idle-power` |
+| Frame figure, 5 ms with one four-user region | given | 7.586 mW | 7.565 mW | 6.95 mW | `scripts/frame_power.py` |
 | Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | 18,033 | bench `test=workload` |
-| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed (`bench`, `gatesim`, `coverage`, `mutants`; our mutant tests) | 12 of 12 on RTL and both netlists; 100% and 98.3%; 90% and 80% | same | sign-off, `make mutant-tests` |
-| IR drop | within 3% per rail | 0.059% / 0.045% | 0.043% | 0.042% / 0.044% | sign-off `ir` |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed on RTL and both netlists (`bench`, `gatesim`, `coverage`, `mutants`; our mutant tests) | passed | passed | sign-off, `make mutant-tests` |
+| IR drop | within 3% per rail | 0.059% / 0.045% | 0.059% / 0.045% | 0.042% / 0.044% | sign-off `ir` |
 | Routing rules, DRC and LVS | clean, the kit's extra rules included | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
-| Outline, pins | 2.0's, fixed | LEF and pin list equal to 2.0's; views rebuilt 5 of 5 | same | same | sign-off `goals`, `rebuilt` |
-| Starting utilization | stated, growth explained | 45.8% at the floorplan, 49.3% routed (cell area +1.7% on 2.0, record) | 49.3% routed | 45.4%, 48.8% | floorplan check |
-| Spare cells | 540 in 54 clusters, each within 25 um (plan) | 540 in 54, one cluster 26.0 um wide (missed) | 14.1 um | met | floorplan check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed; failed `slack` | SIGNOFF PASS, 30 passed | sign-off |
+| Outline, pins | 2.0's, fixed | die 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's; views rebuilt 5 of 5 | same | same | sign-off `goals`, `rebuilt` |
+| Utilization | stated, growth explained | 45.8% at the floorplan, 49.3% routed; cell area 894,418 um2, +1.7% on 2.0 (record) | same | 45.4%, 48.8% | floorplan check |
+| Spare cells | 540 in 54 clusters, each within 25 um (plan) | 540 in 54, radius 13.8 um | one cluster 26.0 um (missed) | met | floorplan check |
+| Scan | eight balanced chains | 8 x 640, all shift in the final netlist | same | same | own scan shift check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Own checks | all pass | all pass | `spare_spread` failed | all pass | `make signoff` |
+| Release | `make release` passes | passed at 8fb2218, `SIGNOFF PASS rcd: 31 passed` (`runs/run22_release.txt`) | not run | passed (f42f91d) | `make release` |
 
-(b) Taken with the idle window of f845383 on the run's layout: the run's own
-`make idle-power` stopped on the window set at 8.333 ns.
-
-Run 20 is the first whole run of 3.0 that ends in SIGNOFF PASS, and every
-own check but one passed. The floorplan check failed its `spare_spread`: the
-tree stage's legalization had moved spare cells, one cluster 19 um apart.
-Since 664ae1d every legalization keeps the spare cells in place; run 21 runs
-that flow from an empty build folder, and since its layout differs, its
-views are committed and a last clean run repeats it at that commit.
-`make release` has not yet run for 3.0.
-
-Runs so far (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
+Runs of this job (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T20, runs 14 to 16 (record
 `runs/run16_release_3_0.rst`), runs 17 to 19 (`runs/run17_release_3_0.rst`:
 run 17 missed setup through an ECO buffer timed without its wire, run 18
-lost the router's patches, run 19 was lost with its machine) and run 20
+lost the router's patches, run 19 was lost with its machine), run 20 (SIGNOFF
+PASS, spare cluster missed), run 21 (the held spares; views committed from
+it, sign-off stopped after its first 20 checks) and run 22
 (`runs/run20_release_3_0.rst`).
+
+## Targets and results of release 2.0 (120 MHz)
+
+Every figure is from run 13, one `make signoff SIGNOFF_FLAGS=--record` from
+an empty build folder in a fresh clone at commit 03c1f50, from start to end.
+Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
+1.1's figures are from run 9.
+
+| Target | Specification | Run 13 (release 2.0) | Run 9 (release 1.1) | Source |
+|---|---|---|---|---|
+| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
+| Bench runs against the model | all pass, testbench locked | 12 of 12, on RTL and both netlists | 12 of 12 | sign-off `lock`, `bench`, `gatesim` |
+| Line and branch coverage | 90% each | 100% and 98.3% | 100% and 98.3% | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | 90% and 80%; survivors 2, 8, 25, 94, 96 and 99 proved, 93 killed by our own test | 86.7% and 85% | sign-off `mutants`, `make formal`, `make mutant-tests` |
+| Workload power, typical corner | at most 52.7 mW (10% below 1.1) | 40.35 mW (31% below) | 58.55 mW | sign-off `power`, `goals` |
+| Idle power, typical corner | at least 50% below 1.1 | 5.76 mW (82% below) | 32.49 mW | `make idle-power` (sign-off `power` on the idle case) |
+| Frame figure, 5 ms with one four-user region | given for 1.1 and 2.0 | 6.95 mW (79% below) | 33.39 mW | `scripts/frame_power.py` |
+| clk_core 120 MHz setup, slow corner with OCV | slack >= 0, no worse than 1.1 | +0.145 ns (turn-back path into a bank queue; 0.018 ns below 1.1, see *Open*) | +0.163 ns (`rpt_ready` path) | sign-off `slack`, all modes |
+| Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.035 ns | +0.032 ns | sign-off `slack`, all modes |
+| Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
+| Slew, capacitance, fanout, port buffers | within limits | met; clock slew 146 ps against 150 ps at typical | met | sign-off `electrical`, `clocks` |
+| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 2.390 to 2.659 ns at slow; skew 0.270 ns at slow, 0.124 ns at fast (sign-off's own figure 0.303 ns) (a) | 1.401 to 1.746 ns; 0.345 and 0.154 ns (a) | own clock report |
+| Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
+| Starting utilization | 46%, within a point | 45.4% (48.8% routed) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
+| Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,300 placed cells, 50,117 logic cells, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
+| Pins | south edge, stated order, 2 um pitch | all 153 pass; LEF and pin list byte-identical to 1.1's | all 153 | floorplan check, sign-off `rebuilt` |
+| Signals on Metal2 to Metal5, no TopMetal2 | yes | yes | yes | floorplan check, sign-off `routing` |
+| Static IR drop | within 3% per rail | 0.042% (VDD) and 0.044% (VSS) at 40.4 mW, fed at assumed TopMetal2 crossings | 0.048% and 0.043% at 58.6 mW | sign-off `power`, `ir` |
+| DRC and LVS | clean, the kit's extra rules included | clean, the kit's 862 rules in KLayout | clean | sign-off `drc`, `lvs` |
+| Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `runs/run13_signoff.txt` |
+
+(a) Up to release 2.0 the clock report timed the extraction with ideal
+wires (design review D5). Run 13's figures in this row were taken again with
+3.0's clock report, which reads the extraction per corner and leaves the
+scheduled registers (bank queues, peak search) out of the skew; its record
+gave 1.794 to 2.088 ns and 0.294 and 0.134 ns. Run 9's figures are as
+recorded then, with ideal wires.
 
 ## Release 2.0
 
@@ -247,6 +255,24 @@ fixed thread count (`THREADS`, 8 by default).
 
 ## What is closed and what is open
 
+Release 3.0's sign-off: run 22 (record `runs/run20_release_3_0.rst`) is
+one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` from an
+empty build folder in a fresh clone at 5421a3d, from start to end (116.5 minutes). It
+ended in `SIGNOFF PASS rcd: 30 passed; not applicable: frozen, levels, faults, record`
+(`runs/run22_signoff.txt`), and every own check in the same `make signoff`
+passed, and `make signoff` exited 0: the floorplan check (spare clusters within 13.8 um), the Liberty
+models (within 0.7 ps of the block at slow and fast), the clock report
+(register skew 0.283 and 0.124 ns), the gate report, the cells by unit,
+scan shift through all eight chains, the four-state start-up, the mutant
+tests (mutants 93 and 15 killed, 24 held-open gates caught) and the planted
+faults of the own checks. Release: `make release` at 8fb2218 on run 22's
+layout (a fresh clone whose build folder holds a copy of run 22's; it
+rebuilt nothing) ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`,
+with the committed views equal to the rebuilt ones (5 of 5) and its `record`
+check passing (16 of 16 figures) (`runs/run22_release.txt`). The
+release bars do not run the kit's extra DRC rules on a block of over 10,000
+cells; run 22's sign-off ran them.
+
 Release 2.0's sign-off: run 13 (record `runs/run13_release_2_0.rst`) is one
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
 clone at 03c1f50, from start to end, on 8 threads (2 h 26 min to the end of
@@ -284,18 +310,18 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Release 3.0 (7.5 ns) is not released. Run 20 (64d9b7d, clean) ended in
-  SIGNOFF PASS with setup +0.104 ns, hold +0.078 ns, register skew 0.285 ns
-  and 54,839 nJ, but our floorplan check failed `spare_spread` (cluster
-  `spare_7_2` 26.0 um wide against the plan's 25 um, moved by the tree
-  stage's legalization). The flow keeps the spares in place since 664ae1d;
-  run 21 and a clean run at the commit of its views follow. Before run 20:
-  run 18 failed sign-off's `routing` check (the ECO's rounds dropped the
-  router's patches, fixed in d4682e8), run 17 (459a27b) failed `slack` by
-  0.427 ns through an ECO buffer timed without its wire, run 16 (cf67a36) by
-  0.326 ns on the CORDIC's iteration, run 14 (7dea7fa) by 0.572 ns through a
-  rebuffer chain; each cause is fixed in the flow.
-- `make release` has not run for release 3.0.
+- Release 3.0's SRAM input buffers: the flow puts an antenna diode by every
+  SRAM input before global routing, but the 54 input buffers that the
+  global-route and ECO stages add by slow SRAM inputs come later, and their
+  new nets to the pins carry no diode. The stricter antenna deck (below)
+  marks one of them on run 22's GDS, tone bank 1's `B_ADDR[2]` at 201.9
+  against 200. Design review finding D3 stands fixed for the other inputs
+  only; the flow should give each new buffer net a diode. Not repaired in
+  3.0's layout.
+- Release 3.0's placed setup slack is -0.417 ns (5.6% of the period, all on
+  the tone-bank reads that the tree's clock lead on the macros serves),
+  against the plan's judgment point of about 5%; the tree stage reads
+  +0.062 ns.
 - Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
   which the floorplan check's `check_setup` rejects, and with the idle window
   of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
@@ -318,8 +344,11 @@ Open:
   `antenna` check pass it; the sign-off tool's notes let up to 220 stand).
   Not repaired in 2.0's layout. Release 3.0's flow puts a diode by every SRAM
   input: the same deck finds nothing on run 14's GDS, on run 16's one
-  logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, and on runs
-  17's, 18's and 20's one gate at 200.8 (listed, not repaired).
+  logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, on runs
+  17's, 18's and 20's one gate at 200.8, and on release 3.0's run 22 one
+  logic gate at 201.8 and the SRAM input above at 201.9 (listed, not
+  repaired; the kit's deck and sign-off's `antenna` pass them, and the
+  sign-off tool's notes let up to 220 stand).
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
