@@ -493,16 +493,19 @@ on the CORDIC's iteration adders (-0.326 ns), run 17 on an ECO buffer timed
 without its wire (-0.427 ns) and a clock slew of 151.7 ps, and run 18 on the
 router's patches that the ECO's sizing rounds dropped; each cause is fixed in
 the flow (sections above, *Clocking and reset*). Run 20, one clean run at
-64d9b7d, ended in SIGNOFF PASS at 7.5 ns: setup +0.104 ns and hold
-+0.078 ns in every mode, register skew 0.285 ns at slow and 0.122 ns at
-fast, 44.38 mW and 54,839 nJ on the workload (1.0% below release 2.0; plan
-target at most 5% above), idle 6.392 mW. Our floorplan check failed on it:
-the tree stage's legalization had moved spare cells, and one cluster came
-out 26.0 um wide against the spare plan's 25 um. Since 664ae1d every
+64d9b7d, ended in SIGNOFF PASS at 7.5 ns, but our floorplan check failed on
+it: the tree stage's legalization had moved spare cells, and one cluster
+came out 26.0 um wide against the spare plan's 25 um. Since 664ae1d every
 legalization after the spares are placed holds them (``legalize`` in
-``flow/common.tcl``), and the release run is made with that flow. The RTL is
-release 2.0's (freeze above); run 20's bench, coverage and mutants passed
-on it. The record of release 3.0 in the runs folder follows each run.
+``flow/common.tcl``). Run 22, one clean run at 5421a3d with that flow and the
+views of its layout, signs release 3.0 off: SIGNOFF PASS with every own check
+passing, setup +0.097 ns and hold +0.082 ns in every mode, register skew
+0.283 ns at slow and 0.124 ns at fast, 44.40 mW and 54,862 nJ on the
+workload (1.0% below release 2.0; plan target at most 5% above), idle
+6.413 mW, and ``make release`` passing at 8fb2218. 7.5 ns is therefore
+released as 3.0's grade; no slower grade was needed. The RTL is release
+2.0's (freeze above); run 22's bench, coverage and mutants passed on it. The
+record of release 3.0 in the runs folder follows each run.
 
 Wire parasitics of the flow's estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,6 +114,18 @@ spare cells were held; `runs/run20_signoff.txt`), beside release 2.0's run 13:
 | Own checks | all pass | all pass | `spare_spread` failed | all pass | `make signoff` |
 | Release | `make release` passes | passed at 8fb2218, `SIGNOFF PASS rcd: 31 passed` (`runs/run22_release.txt`) | not run | passed (f42f91d) | `make release` |
 
+Release 3.0 is commit 8fb2218: the flow and views of 5421a3d (Liberty
+models from run 21's layout, which run 22 rebuilt byte for byte) with run
+22's record of figures (`runs/signoff.csv`). The commits after it change
+records and documents only. To rebuild release 3.0, with the tools below on
+the PATH:
+
+```
+git checkout 8fb2218
+make signoff      # synthesis to GDS, views, sign-off and our own checks (116 minutes on 8 threads here)
+make release      # sign-off's release bars on the same layout
+```
+
 Runs of this job (all in `runs/README.rst`): M1 (2.0 placed at 7.5 ns: 171
 failing endpoints, -42.1 ns), trials T12 to T20, runs 14 to 16 (record
 `runs/run16_release_3_0.rst`), runs 17 to 19 (`runs/run17_release_3_0.rst`:
