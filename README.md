@@ -271,7 +271,7 @@ Release 3.0's sign-off: run 22 (record `runs/run20_release_3_0.rst`) is
 one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` from an
 empty build folder in a fresh clone at 5421a3d, from start to end (116.5 minutes). It
 ended in `SIGNOFF PASS rcd: 30 passed; not applicable: frozen, levels, faults, record`
-(`runs/run22_signoff.txt`), and every own check in the same `make signoff`
+(`runs/run22_signoff.txt`); every own check in the same `make signoff`
 passed, and `make signoff` exited 0: the floorplan check (spare clusters within 13.8 um), the Liberty
 models (within 0.7 ps of the block at slow and fast), the clock report
 (register skew 0.283 and 0.124 ns), the gate report, the cells by unit,
@@ -415,7 +415,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `doc/plan.rst`: the specification, with the arithmetic, pipeline, size, floorplan, spare cells, clocking and power.
 - `doc/interface.rst`: ports, beats, packets, framing, reports, flow control and reset.
-- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, releases 3.0 (in progress), 2.0 and 1.1 and errata for the baseband top.
+- `doc/integration.rst`: views, outline and pins, supply, clock, budgets, reset, scan, releases 3.0, 2.0 and 1.1 and errata for the baseband top.
 - `doc/design_review.rst`: the review of the plan and its fixes.
 - `runs/`: the run table and a record of each run; `views/`: the committed hand-off views.
 - `tests/cases`, `tests/b7`, `tests/formal`, `tests/mutants`, `tests/gate_check`, `tests/own_checks`: bench cases and the idle case, the B7 test, formal proofs, mutant tests, the gate check from power-up, planted faults for our own checks.
