@@ -306,12 +306,11 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at 64d9b7d in 1,032 s (4 threads, empty HOME, on the
-replacement machine), and before that at bd66a77 (1,434 s), bd21f5a
-(1,273 s), 0220ae1 (1,374 s) and 415b725 (1,507 s); it had failed at 5766916
-on the floorplan check's `check_setup`, which 415b725 fixed. The commits
-after 64d9b7d change the flow's legalization (664ae1d) and records and
-documents. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+CI: `.ci/run` passed at af2ab76 in 915 s (8 threads, empty HOME) and at
+64d9b7d in 1,032 s (4 threads), and before that at bd66a77 (1,434 s),
+bd21f5a (1,273 s), 0220ae1 (1,374 s) and 415b725 (1,507 s); it had failed at
+5766916 on the floorplan check's `check_setup`, which 415b725 fixed. The
+commits after af2ab76 change the README and the plan only. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
 03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
