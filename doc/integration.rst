@@ -212,7 +212,7 @@ inside the block in both directions. It must stay low for at least 4 cycles of
 ``clk`` with the clock running. ``tone_ready`` and ``rpt_valid`` are low from
 the 3rd edge after ``rst_n`` falls, and every other register is in reset from
 the 4th. The block leaves reset on the 4th edge after ``rst_n`` rises, and
-``tone_ready`` may rise from the 5th. The demapper need not be reset with the
+``tone_ready`` rises on the 5th. The demapper need not be reset with the
 block, because ingest drops beats until the next start mark.
 
 Test

@@ -112,8 +112,8 @@ The block holds one configuration. A packet overwrites the fields as its
 beats arrive and makes the configuration valid when its twelfth beat carries
 ``tone_last``. A packet that ends early, runs past twelve beats or is cut by a
 start mark leaves the configuration invalid. After reset no configuration is
-held. While the configuration is invalid, every symbol is dropped, no region
-opens and no report is made.
+held. While the configuration is invalid, every symbol is dropped and no
+region opens; regions opened before are processed and reported as usual.
 
 A region captures the seed, threshold factor and user limit when it opens, so a packet that arrives while older regions wait or are being
 processed changes only the regions that open after it.
@@ -163,7 +163,8 @@ starts at 0 in each symbol. For each tone beat with subcarrier x:
 
 When the symbol ends, every position from e to 143 is written as zero. A
 region with any position written as zero is flagged in all of its reports
-(bit 60). While ingest writes zeros, ``tone_ready`` may be low.
+(bit 60). Ingest writes one zero position a cycle, and ``tone_ready`` may be
+low while it does.
 
 A kept tone of symbol 1 at tile position p of 1 to 3 is turned back first,
 on each antenna:
@@ -238,12 +239,17 @@ which is no measurement, so release 1.1 reports 0.
 Flow control
 ------------
 
-The block accepts one tone beat per cycle as long as a region slot is free.
-There are three region slots: one being filled, and up to two waiting or being
-processed. When all three are taken, the marked first beat of a new region
-waits, with at most one beat queued behind it and ``tone_ready`` low, until
-the oldest region ends. Packets and
-dropped beats never wait for a slot.
+The block accepts one tone beat per cycle as long as a region slot is free,
+except that ingest takes no beat for one cycle at the start and one at the end
+of every symbol that it keeps (the empty symbol 1 of framing rule 5 included),
+and for one more cycle at a start mark that cuts a symbol or a packet short
+(framing rule 6). ``tone_ready`` can be low for those cycles even with a slot
+free. There are three region slots: one being filled, and up to two waiting or
+being processed. When all three are taken, the marked first beat of a new
+region waits, with at most one beat queued behind it and ``tone_ready`` low,
+until the oldest region's end-of-region report enters the report queue, which
+frees its slot; ``tone_ready`` rises two edges later, unless the new symbol
+begins with a zero fill. Packets and dropped beats never wait for a slot.
 
 Reports wait in a queue of four entries. When it is full, the detector stalls
 before it writes the next report, so ``rpt_ready`` held low eventually stops
@@ -262,7 +268,9 @@ A region that finds the detector idle is reported within the cycle budget of
 the plan (section *Cycle budget*), counted from the handshake of its last tone
 beat to the handshake of its end-of-region report, with ``rpt_ready`` high.
 A region whose symbol 1 never starts closes only at the next marked beat
-(framing rule 5), and the budget then counts from that beat.
+(framing rule 5), and the budget then counts from that beat. So does a region
+whose symbol 1 a marked beat ends early (framing rule 6): its budget counts
+from that marked beat.
 
 Shared resources
 ----------------
@@ -307,7 +315,7 @@ Edge of ``clk`` after ``rst_n`` moves           Effect
 3rd edge after ``rst_n`` falls                  ``tone_ready`` and ``rpt_valid`` are low
 4th edge after ``rst_n`` falls                  every other register of the block is in reset
 4th edge after ``rst_n`` rises                  the block leaves reset
-5th edge after ``rst_n`` rises                  ``tone_ready`` may rise
+5th edge after ``rst_n`` rises                  ``tone_ready`` rises
 ==============================================  ===========================================
 
 The minimum reset length is 4 cycles of ``clk``, with the clock running. A

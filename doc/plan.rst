@@ -173,7 +173,8 @@ RM_IHPSG13_1P_256x32_c2_bm_bist, one energy per word in bits [23:0].
 
 Ingest writes two words (both antennas) for each ranging tone. Consecutive
 tones of a tile go to different banks, so a write queue of two entries per bank
-sustains one tone beat per cycle.
+takes one tone beat per cycle; the pauses at symbol boundaries are ingest's
+framing (interface specification, *Flow control*).
 
 Sweep and lane pipeline
 -----------------------
