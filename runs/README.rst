@@ -144,6 +144,7 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 22        5421a3d   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run20_release_3_0.rst``
 22        5421a3d   sign-off     +0.097     0.00        +0.082     n/a       0      894,418      ``run22_signoff.txt``
 22        8fb2218   release      +0.097     0.00        +0.082     n/a       0      894,418      ``run22_release.txt``
+23        8fb2218   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run23_insertion.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

@@ -28,18 +28,21 @@ if {![dict exists $found clk_core]} {
     puts "FAIL   clock_report           no register clocked by clk_core"
     exit 1
 }
-# The registers below the scheduled gates (the bank queues' and the peak search's) are clocked late on purpose
-# (useful skew placed by the tree stage) and are reported on their own too; there must be some, else the flow's
-# scheduling is gone.
+# Insertion delay: every register clocked by clk_core, the scheduled ones included (the plan, *Clocking and reset*).
+# Register skew: the registers below the scheduled gates (the bank queues' and the peak search's) are clocked late on
+# purpose (useful skew placed by the tree stage), so they are left out of the skew, and out of the register mean that
+# the SRAM and scheduled rows below count from; there must be some, else the flow's scheduling is gone.
 set scheduled [dict create]
 dict for {name flag} [scheduled_clock_pins] { dict set scheduled [string map {\\ ""} $name] 1 }
 if {![dict size $scheduled]} {
     puts "FAIL   clock_report           no register below the scheduled gates $::scheduled_gates"
     exit 1
 }
+set all_by_corner {}
 set by_corner {}
 set scheduled_by_corner {}
 dict for {pin corners} [dict get $found clk_core] {
+    dict for {corner seconds} $corners { dict lappend all_by_corner $corner $seconds }
     if {[dict exists $scheduled [string map {\\ ""} [get_full_name $pin]]]} {
         dict for {corner seconds} $corners { dict lappend scheduled_by_corner $corner $seconds }
         continue
@@ -47,20 +50,28 @@ dict for {pin corners} [dict get $found clk_core] {
     dict for {corner seconds} $corners { dict lappend by_corner $corner $seconds }
 }
 foreach corner {slow fast} {
-    if {![dict exists $by_corner $corner]} {
+    if {![dict exists $by_corner $corner] || ![dict exists $scheduled_by_corner $corner]} {
         puts "FAIL   clock_report           no arrival at the $corner corner"
         incr failures
         continue
     }
+    set times [lsort -real [dict get $all_by_corner $corner]]
+    set low [expr {[lindex $times 0] * 1e9}]
+    set high [expr {[lindex $times end] * 1e9}]
+    set ok [expr {$high <= $latency_max}]
+    if {!$ok} { incr failures }
+    puts [format "%-6s clock_%-16s %d registers (%d scheduled), insertion %.3f to %.3f ns (limit %.2f)" \
+        [expr {$ok ? "PASS" : "FAIL"}] ${corner}_insertion [llength $times] \
+        [llength [dict get $scheduled_by_corner $corner]] $low $high $latency_max]
     set times [lsort -real [dict get $by_corner $corner]]
     set low [expr {[lindex $times 0] * 1e9}]
     set high [expr {[lindex $times end] * 1e9}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
     set skew [expr {$high - $low}]
-    set ok [expr {$high <= $latency_max && $skew <= $skew_max}]
+    set ok [expr {$skew <= $skew_max}]
     if {!$ok} { incr failures }
-    puts [format "%-6s clock_%-16s %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (limits %.2f, %.3f)" \
-        [expr {$ok ? "PASS" : "FAIL"}] $corner [llength $times] $low $high $mean $skew $latency_max $skew_max]
+    puts [format "%-6s clock_%-16s %d registers without the scheduled ones, %.3f to %.3f ns (mean %.3f), skew %.3f ns (limit %.3f)" \
+        [expr {$ok ? "PASS" : "FAIL"}] ${corner}_skew [llength $times] $low $high $mean $skew $skew_max]
 }
 
 # SRAM clock pins against the register mean

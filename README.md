@@ -96,7 +96,7 @@ spare cells were held; `runs/run20_signoff.txt`), beside release 2.0's run 13:
 | Scan shift and capture | met at 25 MHz | met (setup +26.8 ns, hold +0.082 ns) | met | met | sign-off `slack` |
 | Slew, capacitance, fanout | within limits | met | met | met | sign-off `electrical` |
 | Register skew, slow / fast | at most 0.375 ns | 0.283 / 0.124 ns | 0.285 / 0.122 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion | at most 3.0 ns | 2.332 to 2.615 ns at slow | 2.337 to 2.623 ns | 2.390 to 2.659 ns | own clock report |
+| Clock insertion, every register | at most 3.0 ns | 2.332 to 3.038 ns at slow: missed by 0.038 ns at the bank queues' scheduled registers | 2.337 to 2.623 ns without the scheduled registers (not read again) | 2.390 to 2.659 ns without the scheduled registers | own clock report |
 | Clock slew at typical | at most 150 ps | 117 ps | 115 ps | 146 ps | sign-off `clocks` |
 | Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,862 nJ (1.0% below 2.0) | 54,839 nJ | 55,398 nJ | sign-off `power`, `goals` |
 | Workload power | at most 52.7 mW | 44.40 mW | 44.38 mW | 40.35 mW | sign-off `power`, `goals` |
@@ -321,6 +321,12 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
+- Release 3.0's clock insertion delay: 2.332 to 3.038 ns at the slow corner
+  over every register (run 22's layout, rebuilt at 8fb2218 and read by the
+  clock report as it stands now), against the plan's 3.0 ns. The latest
+  registers are tone bank queue 2's, which the tree stage clocks 0.505 to
+  0.600 ns after the register mean (useful skew, five delay cells in front
+  of their gate).
 - Release 3.0's SRAM input buffers: the flow puts an antenna diode by every
   SRAM input before global routing, but the 54 input buffers that the
   global-route and ECO stages add by slow SRAM inputs come later, and their
