@@ -255,8 +255,9 @@ repair covers what the lead does not.
 The tree's targets are an insertion delay of at most 3.0 ns and a register
 skew of at most 5% of the period at every corner (0.40 ns up to release 2.0,
 0.375 ns at 7.5 ns), which ``scripts/clock_report.tcl`` measures on the routed
-layout. The bank queues' registers are clocked late on purpose (section
-*Speed grade*) and are reported on their own, outside the skew.
+layout. The insertion delay counts every register, the scheduled ones
+included. The bank queues' and the peak search's registers are clocked late
+on purpose (section *Speed grade*) and are left out of the skew alone.
 
 The tree builder clocks each gate from its own estimate of the subtree below
 it, and that estimate can be off by more than a buffer. In run 3 the cancel
@@ -432,13 +433,16 @@ Failing classes and their fixes
    bank ports' A registers). The queue gates therefore take their place in
    the tree at the tree stage: delay cells in front of each queue gate's
    clock pin until the setup slack into its registers reaches 0.15 ns, at
-   most six, while the slack out of them stays above 1.0 ns
+   most eight, while the slack out of them stays above 1.0 ns and while the
+   latest of its registers stays within 2.85 ns at the slow corner with the
+   stage's placement parasitics, which leaves 0.15 ns of the 3.0 ns
+   insertion target for the routed extraction and the ECO stage
    (``flow/cts.tcl``). Paths out of the registers that end below the same
    gate do not count, since the delay moves both ends, and a gate whose last
    cell gained less than 0.02 ns stops. Release 2.0 put two such cells in at
    the ECO stage; 3.0's ECO stage adds none. The queues' registers are
    clocked late on purpose and are reported beside the register skew, not
-   in it.
+   in it; they count in the insertion delay.
 #. **The peak search's threshold.** At the search's start the bar loads the
    region's energy sum times its factor, shifted by 12: a 32 x 8 product in
    one cycle from the metric store's sum and the slot's factor. It passed at

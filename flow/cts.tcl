@@ -213,9 +213,10 @@ estimate_parasitics -placement
 # after the tree in trial T12 (a 32 x 8 product in one cycle); the peak search's own outputs are registered and read
 # by the control unit and the report unit only after the search is done. So each scheduled gate takes delay cells in
 # front of its clock pin until the worst setup slack into its registers reaches queue_slack_target, while the worst
-# slack out of them stays above queue_reserve. Release 2.0 added two such cells to the queue gates in the ECO stage;
-# here the tree stage places them, so that repair, routing and the tree's own checks see them, and the ECO stage adds
-# none.
+# slack out of them stays above queue_reserve, and while the latest of its registers stays within
+# scheduled_latest_max: the plan's insertion target of 3.0 ns counts every register, these too. Release 2.0 added two
+# such cells to the queue gates in the ECO stage; here the tree stage places them, so that repair, routing and the
+# tree's own checks see them, and the ECO stage adds none.
 proc worst_register_slack {clock_pins pin_name} {
     set worst 1e9
     foreach name $clock_pins {
@@ -255,9 +256,12 @@ foreach gate [masters_named $::clock_gate_master] {
 }
 if {[llength $queue_gates] != 5} { error "[llength $queue_gates] scheduled gates, not five (four bank queues, peak)" }
 # A gate whose last delay cell gained less than 0.02 ns into its registers stops: its worst path into them starts
-# below the same gate, where the delay moves launch and capture alike.
+# below the same gate, where the delay moves launch and capture alike. A gate also stops where one more cell would
+# take the latest of its registers past scheduled_latest_max (ns, slow corner): the step is what its last cell moved
+# them, or scheduled_step before its first.
 set queue_cells 0
 set last_into [dict create]
+set latest_before [dict create]
 for {set round 0} {$round < $::queue_delay_max} {incr round} {
     set changed 0
     foreach item $queue_gates {
@@ -270,6 +274,15 @@ for {set round 0} {$round < $::queue_delay_max} {incr round} {
         if {[dict exists $last_into $name] && $into < [dict get $last_into $name] + 0.02} continue
         dict set last_into $name $into
         if {$into >= $::queue_slack_target || $out < $::queue_reserve} continue
+        set latest [latest_arrival $pins]
+        set step $::scheduled_step
+        if {[dict exists $latest_before $name]} { set step [expr {$latest - [dict get $latest_before $name]}] }
+        if {$latest + $step > $::scheduled_latest_max} {
+            puts [format "scheduled round %d: %s stops at its latest register, %.3f ns (next cell %.3f ns, limit %.2f)" \
+                $round $name $latest $step $::scheduled_latest_max]
+            continue
+        }
+        dict set latest_before $name $latest
         insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name scheduled_delay \
             -net_name scheduled_delay_net
         incr changed
@@ -279,6 +292,10 @@ for {set round 0} {$round < $::queue_delay_max} {incr round} {
     if {!$changed} break
 }
 puts "scheduled gates: $queue_cells delay cells in front of the four bank queue gates and the peak search's"
+foreach item $queue_gates {
+    lassign $item gate pins
+    puts [format "%s: latest register %.3f ns at slow" [$gate getName] [latest_arrival $pins]]
+}
 legalize
 estimate_parasitics -placement
 

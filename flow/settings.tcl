@@ -122,12 +122,18 @@ set ::gate_delay_cell sg13g2_buf_2
 set ::gate_balance_rounds 4
 # Useful skew: the scheduled gates (the bank queues' and the peak search's) take delay cells (gate_delay_cell) in
 # front of their clock pins until the setup slack into their registers reaches queue_slack_target (ns), while the
-# slack out of them stays above queue_reserve, at most queue_delay_max cells each. Their registers are left out of the
-# register skew and reported on their own (the plan, *Speed grade*).
+# slack out of them stays above queue_reserve, at most queue_delay_max cells each, and while the latest of a gate's
+# registers stays within scheduled_latest_max (ns, slow corner, placement parasitics), one more cell counted as
+# scheduled_step before the first has been measured. Their registers are left out of the register skew and count in the
+# insertion delay (the plan, *Clocking and reset* and *Speed grade*). The plan's insertion target is 3.0 ns; the limit
+# leaves 0.15 ns for the routed extraction, which put the scheduled registers' latest arrival 0.049 ns after the tree
+# stage's estimate in run 22, and for the ECO stage's trim.
 set ::scheduled_gates {u_ingest.gen_queue* u_peak.u_clock_gate*}
 set ::queue_slack_target 0.15
 set ::queue_reserve 1.0
 set ::queue_delay_max 8
+set ::scheduled_latest_max 2.85
+set ::scheduled_step 0.10
 
 # Routing
 set ::signal_layers Metal2-Metal5
