@@ -110,7 +110,7 @@ Clock
 is built from the pin, so the block is one clock sink with the insertion
 delay and skew of the table of figures (release 3.0: its own table in
 *Release 3.0*). The SRAM clock pins are tapped ahead of the register mean on
-purpose (2.0: about 0.3 to 0.85 ns; 3.0: 0.98 to 1.14 ns at slow). The top's tree should treat the pin as a sink with that insertion
+purpose (2.0: 0.39 to 0.98 ns at slow; 3.0: 0.98 to 1.14 ns at slow). The top's tree should treat the pin as a sink with that insertion
 delay, so that the demapper's and the MAC link's registers are clocked at the
 block's register mean.
 
@@ -242,19 +242,13 @@ models and the functional SDC view (now at 7.5 ns, with its own reference
 register). The LEF abstract and the pin list are built again in every run and
 compared by sign-off's rebuilt check with release 2.0's files.
 
-Inside the block, three things differ from 2.0 that the top sees in the views:
+Inside the block, two things differ from 2.0 that the top sees in the views:
 
 * The SRAM clock pins are tapped 0.98 to 1.14 ns ahead of the register
-  mean at the slow corner (2.0: 0.3 to 0.85 ns), for the tone banks' reads.
+  mean at the slow corner (2.0: 0.39 to 0.98 ns), for the tone banks' reads.
 * Two groups of registers are clocked late on purpose: the four bank queues'
   and the peak search's (useful skew). Both are internal; no port path
   starts or ends there.
-* The clock insertion figures of release 2.0 on this page were measured with
-  ideal wires (a fault of the clock report's extraction, fixed in 3.0); read
-  again from run 13's layout with its parasitics per corner, 2.0's insertion
-  is 2.390 to 2.659 ns at slow (mean 2.510 ns) and 1.000 to 1.123 ns at fast,
-  and its register skew 0.270 and 0.124 ns. The timing models and the SDC
-  view were never affected, since the views stage reads the SPEF per corner.
 
 Which grade the baseband takes: the 120 MHz baseband revision keeps release
 2.0, whose layout is signed off at 8.333 ns and draws less power at that
@@ -273,13 +267,16 @@ Die                                 2039.04 x 1576.26 um, as 2.0                
 Static IR drop                      0.059% (VDD), 0.045% (VSS), limit 3%             sign-off ``ir``
 Power on the workload               44.40 mW at typ_1p20V_25C (54,862 nJ)            sign-off ``power``
 Power idle, between regions         6.413 mW at typ_1p20V_25C                        ``make idle-power``
-Clock insertion, slow               2.332 to 2.615 ns, mean 2.438 ns                 ``scripts/clock_report.tcl``
+Clock insertion, slow               2.332 to 3.038 ns over every register            ``scripts/clock_report.tcl``
+                                    (plan's target 3.0 ns missed), register mean
+                                    2.438 ns
 Register skew, slow                 0.283 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
-Clock insertion, fast               0.988 to 1.112 ns, mean 1.029 ns                 ``scripts/clock_report.tcl``
+Clock insertion, fast               0.988 to 1.291 ns over every register,           ``scripts/clock_report.tcl``
+                                    register mean 1.029 ns
 Register skew, fast                 0.124 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
 SRAM clocks against the register    0.98 to 1.14 ns early at slow, 0.42 to 0.47 ns   ``scripts/clock_report.tcl``
 mean                                early at fast
-Scheduled registers (bank queues,   0.31 to 0.60 ns late at slow, 0.12 to 0.26 ns   ``scripts/clock_report.tcl``
+Scheduled registers (bank queues,   0.31 to 0.60 ns late at slow, 0.12 to 0.26 ns    ``scripts/clock_report.tcl``
 peak search)                        late at fast
 Worst setup slack                   +0.097 ns, slow corner (``rpt_ready`` port)      sign-off ``slack``
 Worst hold slack                    +0.082 ns, fast corner                           sign-off ``slack``
@@ -342,7 +339,10 @@ Table of figures
 ----------------
 
 All figures are from run 13, the sign-off run of release 2.0 (layout of
-03c1f50, views committed at 6632a82). Release 1.1's figures are in the same
+03c1f50, views committed at 6632a82); rows marked (a) were read by today's
+clock report on run 13's layout rebuilt at f42f91d (record
+``runs/run23_insertion.rst``), with the parasitics per corner and every
+register in the insertion delay. Release 1.1's figures are in the same
 table at 1.1's commit (ac03d93), from run 9.
 
 ==================================  ===============================================  =========================
@@ -354,12 +354,14 @@ Placed cells, macros                60,300 cells (540 spare, none wired), five  
 Static IR drop                      0.042% (VDD), 0.044% (VSS), limit 3%             sign-off ``ir``
 Power on the workload               40.35 mW at typ_1p20V_25C                        sign-off ``power``
 Power idle, between regions         5.76 mW at typ_1p20V_25C                         ``make idle-power``
-Clock insertion, slow               1.794 to 2.088 ns, mean 1.952 ns                 ``scripts/clock_report.tcl``
-Register skew, slow                 0.294 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
-Clock insertion, fast               0.777 to 0.911 ns, mean 0.851 ns                 ``scripts/clock_report.tcl``
-Register skew, fast                 0.134 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
-SRAM clocks against the register    0.30 to 0.85 ns early at slow, 0.13 to 0.37 ns   ``scripts/clock_report.tcl``
-mean                                early at fast
+Clock insertion, slow (a)           2.390 to 2.693 ns over every register,           ``scripts/clock_report.tcl``
+                                    register mean 2.509 ns
+Register skew, slow (a)             0.270 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
+Clock insertion, fast (a)           1.000 to 1.139 ns over every register,           ``scripts/clock_report.tcl``
+                                    register mean 1.059 ns
+Register skew, fast (a)             0.124 ns (plan's target 0.40 ns)                 ``scripts/clock_report.tcl``
+SRAM clocks against the register    0.39 to 0.98 ns early at slow, 0.16 to 0.41 ns   ``scripts/clock_report.tcl``
+mean (a)                            early at fast
 Worst setup slack                   +0.145 ns, slow corner                           sign-off ``slack``
 Worst hold slack                    +0.035 ns, fast corner                           sign-off ``slack``
 Model against block, slow           setup +0.8 ps (rpt_data[37]), hold -0.6 ps       ``make check-liberty``

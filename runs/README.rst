@@ -145,6 +145,12 @@ T20       4b4bff9   ECO          +0.104     0.00        +0.078     n/a       0  
 22        5421a3d   sign-off     +0.097     0.00        +0.082     n/a       0      894,418      ``run22_signoff.txt``
 22        8fb2218   release      +0.097     0.00        +0.082     n/a       0      894,418      ``run22_release.txt``
 23        8fb2218   ECO          +0.137     0.00        +0.082     n/a       0      n/a          ``run23_insertion.rst``
+T23       9ced0e9   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run23_insertion.rst``
+T23       9ced0e9   global rt    -0.032     -0.07       +0.095     0         n/a    n/a          ``run23_insertion.rst``
+T23       9ced0e9   final        +0.069     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
+T23       9ced0e9   ECO          +0.110     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
+T23       9ced0e9   sign-off(r)  +0.111     n/a         +0.059     n/a       n/a    n/a          ``run23_insertion.rst``
+24        f42f91d   ECO          +0.079     0.00        +0.035     n/a       0      n/a          ``run23_insertion.rst``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),
@@ -199,6 +205,8 @@ the out-slack filter (the peak gate took no cell), T14 with recovery misses
 from ``rst_n``; both stopped in the tree stage.
 (q) The stage's own report, which up to run 17 read the nominal extraction
 for both corners; sign-off and T19's row read each corner's scaled copy.
+(r) Sign-off's ``slack``, ``clocks`` and ``electrical`` checks only
+(``--only``), on T23's layout.
 
 Cell counts by ``LANES``
 ------------------------

@@ -61,3 +61,70 @@ next state, clock and reset and at every output and macro input, the capture
 mode's reset bypass included, so there was nothing to mend. The compare point
 left to random cycles is a lane's rounding register, as in run 22 (another
 lane's there), and has nothing to do with ``test_mode``.
+
+Trial T23: the tree stage's scheduling limit
+--------------------------------------------
+
+Run 22's tree stage, re-read on run 23's tree-stage database with the
+stage's placement parasitics, gave queue 2's gate five scheduled delay cells
+behind one balancing cell, and below the gate the tree builder's subtree of
+five levels for 56 registers; the latest register switched at 2.989 ns. The
+ordinary registers' mean stood at 2.427 ns. At about 0.095 ns a cell on top
+of that mean and the subtree's own spread, five cells reach 3.0 ns.
+
+``flow/cts.tcl`` (9ced0e9) now stops a scheduled gate where one more cell
+would take the latest of its registers past 2.85 ns at slow (the step is
+what its last cell moved them; 0.10 ns before the first). T23 ran this flow
+from run 23's detailed placement in a clone of 9ced0e9's files (the stages
+before the tree are unchanged and were not run again), with ``make final
+THREADS=8`` (43 minutes), then ``make clock-report`` and ``make views``.
+Its tree stage logged:
+
+======================================  =====  ==========================  ================
+Scheduled gate                          Cells  Slack into its registers    Latest register
+                                               (ns, before repair)         (ns, slow)
+======================================  =====  ==========================  ================
+``u_ingest.gen_queue[0]``               3      +0.036 (run 22: 5, +0.214)  2.847
+``u_ingest.gen_queue[1]``               1      +0.119 (run 22: 2, +0.208)  2.836
+``u_ingest.gen_queue[2]``               2      -0.032 (run 22: 5, +0.236)  2.815
+``u_ingest.gen_queue[3]``               2      +0.043 (run 22: 4, +0.222)  2.779
+``u_peak.u_clock_gate``                 3      +0.126 (run 22: 4, +0.215)  2.837
+======================================  =====  ==========================  ================
+
+The stage's repair then met setup as in run 22 (+0.062 ns, hold +0.100 ns).
+Global route -0.032 ns (run 22 -0.064 ns), final stage +0.069/+0.068 ns
+(run 22 +0.001/+0.082 ns), ECO stage +0.110/+0.068 ns (run 22
++0.137/+0.082 ns). Clock report on T23's final database (exit 0)::
+
+    PASS   clock_slow_insertion   5174 registers (363 scheduled), insertion 2.331 to 2.751 ns (limit 3.00)
+    PASS   clock_slow_skew        4811 registers without the scheduled ones, 2.331 to 2.617 ns (mean 2.448), skew 0.287 ns (limit 0.375)
+    PASS   clock_fast_insertion   5174 registers (363 scheduled), insertion 0.988 to 1.155 ns (limit 3.00)
+    PASS   clock_fast_skew        4811 registers without the scheduled ones, 0.988 to 1.119 ns (mean 1.032), skew 0.131 ns (limit 0.375)
+           slow  363 scheduled registers (bank queues, peak search), 0.177 to 0.303 ns after the register mean
+           fast  363 scheduled registers (bank queues, peak search), 0.067 to 0.123 ns after the register mean
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` (``--only``, on T23's
+layout): all three passed, setup +0.111 ns, hold +0.059 ns. The extraction
+put the scheduled registers' latest arrival 0.096 ns before the tree
+stage's estimate here, where run 22's came 0.049 ns after it; the limit's
+0.15 ns covers both. T23's Liberty models and SDC view were committed
+(6a593d8) for the clean run to compare with; LEF and pin list were equal.
+
+Run 24: release 2.0's insertion over every register
+---------------------------------------------------
+
+Run 24 rebuilt release 2.0's layout with ``make final THREADS=6`` in a fresh
+clone at f42f91d (52 minutes; its ECO stage printed run 13's clock lines to
+the picosecond: ``registers 2.352 ns at slow ... to 2.681, skew 0.329 ns``,
+then ``2.373 ... 2.681, skew 0.308 ns``) and read by today's
+``scripts/clock_report.tcl`` (run from the main checkout on that build)::
+
+    PASS   clock_slow_insertion   5174 registers (363 scheduled), insertion 2.390 to 2.693 ns (limit 3.00)
+    PASS   clock_slow_skew        4811 registers without the scheduled ones, 2.390 to 2.659 ns (mean 2.509), skew 0.270 ns (limit 0.375)
+    PASS   clock_fast_insertion   5174 registers (363 scheduled), insertion 1.000 to 1.139 ns (limit 3.00)
+    PASS   clock_fast_skew        4811 registers without the scheduled ones, 1.000 to 1.123 ns (mean 1.059), skew 0.124 ns (limit 0.375)
+
+Release 2.0 meets the 3.0 ns target over every register (2.693 ns at slow).
+The script takes today's scheduled gates (the peak search's included, which
+2.0 did not schedule), which changes only which registers the skew line
+leaves out; 2.0's skew limit was 0.40 ns.

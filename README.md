@@ -155,7 +155,7 @@ Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
 | Hold, slow and fast corners | slack >= 0, no worse than 1.1 | +0.035 ns | +0.032 ns | sign-off `slack`, all modes |
 | Port budgets, tone 3.3 ns and report 4.2 ns | met | met | met | sign-off `sdc`, `clocks` |
 | Slew, capacitance, fanout, port buffers | within limits | met; clock slew 146 ps against 150 ps at typical | met | sign-off `electrical`, `clocks` |
-| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 2.390 to 2.659 ns at slow; skew 0.270 ns at slow, 0.124 ns at fast (sign-off's own figure 0.303 ns) (a) | 1.401 to 1.746 ns; 0.345 and 0.154 ns (a) | own clock report |
+| Clock tree | insertion <= 3.0 ns, register skew <= 0.40 ns (plan) | insertion 2.390 to 2.693 ns at slow over every register; skew 0.270 ns at slow, 0.124 ns at fast (sign-off's own figure 0.303 ns) (a) | 1.401 to 1.746 ns; 0.345 and 0.154 ns (a) | own clock report |
 | Outline | die at most 3,215,000 um2, 1.3:1, south edge long, 1.1's | die 2039.04 x 1576.26 um (3,214,057 um2), unchanged | same | sign-off `goals`, floorplan check |
 | Starting utilization | 46%, within a point | 45.4% (48.8% routed) | 46.0% (49.2%) | floorplan check, sign-off `placement` |
 | Size | about 62,000 placed cells at LANES 10 (plan, *Size*) | 60,300 placed cells, 50,117 logic cells, 540 spare cells in 54 clusters | 62,318 | sign-off `size` |
@@ -166,12 +166,11 @@ Sign-off is the machine's `signoff run signoff/rcd.toml`, in full. Release
 | Scan | eight balanced chains | 8 x 640, all shift in the final netlist | 8 x 633 | own scan shift check |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `runs/run13_signoff.txt` |
 
-(a) Up to release 2.0 the clock report timed the extraction with ideal
-wires (design review D5). Run 13's figures in this row were taken again with
-3.0's clock report, which reads the extraction per corner and leaves the
-scheduled registers (bank queues, peak search) out of the skew; its record
-gave 1.794 to 2.088 ns and 0.294 and 0.134 ns. Run 9's figures are as
-recorded then, with ideal wires.
+(a) Run 13's figures in this row were read by today's clock report on run
+13's layout rebuilt at f42f91d (`runs/run23_insertion.rst`): the extraction
+per corner, every register in the insertion delay, the scheduled registers
+(bank queues, peak search) left out of the skew. Run 9's figures are as
+recorded then, with ideal wires (design review D5).
 
 ## Release 2.0
 
@@ -295,8 +294,9 @@ exited 0: the floorplan check on the routed layout (pins, macros, halos,
 8 x 640 scan chains, layers, supplies, the 540 spare cells with none wired),
 the Liberty model check (within 0.8 ps of the block), the clock report
 (register skew 0.294 ns at slow and 0.134 ns at fast, insertion at most
-2.088 ns, all with ideal wires as note (a) says; 0.270 and 0.124 ns, at most
-2.659 ns, read again per corner), the gate report (every enable's setup, the subtrees, and the gated
+2.088 ns, all with ideal wires, design review D5; read again per corner as
+note (a) says: 0.270 and 0.124 ns, insertion at most 2.693 ns over every
+register), the gate report (every enable's setup, the subtrees, and the gated
 registers' scan-shift hold, +0.035 ns at fast), the cells by unit, the scan
 shift through all eight chains of the final netlist, the four-state
 start-up, the mutant tests (survivor 93, mutant 15, the 24 held-open gates),
