@@ -10,7 +10,7 @@
 # on the routed wires, as the final stage). WIRE_RC: project (flow/wire_rc.tcl, the flow's own) or platform (the
 # platform's setRC.tcl, release 2.0's flow); default project. The row goes to stdout and is appended to
 # FLOW_BUILD/reports/correlation.txt. The SRAM clock pins and the bank queues' registers are left out of the register
-# figures, as in the clock report.
+# figures, as in the clock report's register skew.
 # A measurement, not a check; it fails when no register is clocked or a stage has no parasitics of the kind asked.
 source flow/common.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_cts"}]

@@ -90,8 +90,11 @@ mkdir -p "$case_dir"
 if FAULT_SOURCE=$input/final.odb FAULT_TARGET=$case_dir/final.odb \
         openroad_run $here/clock_delay_cell.tcl > "$case_dir/generate.log" 2>&1 && [ -f "$case_dir/final.odb" ]; then
     FLOW_BUILD=$case_dir CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$case_dir/check.log" 2>&1
-    verdict clock_report.tcl "$fault" '^FAIL +clock_fast +.* skew' \
-        '^(PASS|FAIL) +clock_(slow|fast) ' $? "$case_dir/check.log"
+    status=$?
+    verdict clock_report.tcl "$fault (skew)" '^FAIL +clock_fast_skew ' \
+        '^(PASS|FAIL) +clock_(slow|fast)_(insertion|skew) ' $status "$case_dir/check.log"
+    verdict clock_report.tcl "$fault (insertion)" '^FAIL +clock_slow_insertion ' \
+        '^(PASS|FAIL) +clock_(slow|fast)_(insertion|skew) ' $status "$case_dir/check.log"
 else
     generator_failed clock_report.tcl "$fault" "$case_dir/generate.log"
 fi
@@ -208,7 +211,8 @@ if [ "$with_good" -eq 1 ]; then
     FLOW_BUILD=$input CHECK_STAGE=6_scan_stitch openroad_run scripts/check_floorplan.tcl > "$work/floorplan/good.log" 2>&1
     verdict check_floorplan.tcl "good input 6_scan_stitch.odb" pass 'checks failed$' $? "$work/floorplan/good.log"
     FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/clock_report.tcl > "$work/clock/good.log" 2>&1
-    verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast) ' $? "$work/clock/good.log"
+    verdict clock_report.tcl "good input final.odb" pass '^(PASS|FAIL) +clock_(slow|fast)_(insertion|skew) ' $? \
+        "$work/clock/good.log"
     FLOW_BUILD=$input CHECK_STAGE=final openroad_run scripts/gate_report.tcl > "$work/gate/good.log" 2>&1
     verdict gate_report.tcl "good input final.odb" pass '^(PASS|FAIL) +(slow|fast) register skew' $? "$work/gate/good.log"
     for corner in slow fast; do
