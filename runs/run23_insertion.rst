@@ -128,3 +128,37 @@ Release 2.0 meets the 3.0 ns target over every register (2.693 ns at slow).
 The script takes today's scheduled gates (the peak search's included, which
 2.0 did not schedule), which changes only which registers the skew line
 leaves out; 2.0's skew limit was 0.40 ns.
+
+Run 25: first clean run of release 3.1's flow
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8`` from an
+empty build folder in a fresh clone at 6a593d8 (99 minutes). Its views
+equalled T23's (``rebuilt`` 5 of 5), and the run ended in ``SIGNOFF PASS
+rcd: 30 passed; not applicable: frozen, levels, faults, record``, setup
++0.111 ns, hold +0.059 ns, 44.37 mW. Every own check passed (clock report:
+insertion 2.331 to 2.751 ns at slow) but the planted-fault self-test, which
+counted its clock report case as not run: it looked for the report's old
+``clock_slow``/``clock_fast`` lines. The report had failed the planted fault
+(insertion 3.604 ns, skew 1.273 and 0.548 ns), but ``make signoff`` exited
+2. The self-test now reads the new lines and plants the fault as two cases,
+skew and insertion (59597df); on run 25's build both were caught. Run 26
+repeats the whole run at that commit.
+
+Parasitics correlation (``scripts/correlation.tcl`` on copies of run 25's
+tree-stage and final databases; the scheduled registers left out, as in the
+report's skew):
+
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+Run, stage         Parasitics      Slow mean    Slow spread   Fast mean    Fast spread   Setup     Hold
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+22, tree           placement, 3.0  2.427        0.443         1.010        0.182         +0.062    +0.100
+22, final (ECO)    extraction      2.438        0.283         1.029        0.124         +0.039    +0.082
+25, tree           placement, 3.0  2.427        0.443         1.010        0.182         +0.058    +0.100
+25, final (ECO)    extraction      2.448        0.287         1.032        0.131         +0.110    +0.057
+=================  ==============  ===========  ============  ===========  ============  ========  =======
+
+The tree stage's register mean lies 0.021 ns from the extraction (run 22:
+0.011 ns). The ECO stage's balancer trimmed the routed spread from 0.442 to
+0.287 ns at slow with 25 leaf buffers for early registers, 2 clock buffers
+up for slew and 7 late leaves up.
