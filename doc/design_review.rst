@@ -168,3 +168,32 @@ that signs release 3.0 off. What it shows for each finding:
   caught the 24 held-open gates; no gate was added.
 * D5: run 22's clock report and gate report read the extraction per corner
   (skew 0.283 ns at slow, 0.124 ns at fast).
+
+Findings D1 to D5 in release 3.1's sign-off run
+-----------------------------------------------
+
+Run 26 (layout of 59597df, flow of 6a593d8; record
+``runs/run23_insertion.rst``) signs release 3.1 off. Its layout is the one
+that run 25 built from the same flow, and the figures below were read on
+run 25's databases unless they name run 26.
+
+* D1: ``scripts/correlation.tcl`` puts the tree stage's register mean at
+  2.427 ns at slow against 2.448 ns extracted after the ECO (within
+  0.021 ns). The ECO's balancer trimmed the routed spread from 0.442 to
+  0.287 ns with 25 leaf buffers for early registers, 2 clock buffers up for
+  slew and 7 late leaves up.
+* D2: the queue gates still take their delay cells at the tree stage, now
+  also bounded by the insertion target: 11 cells (3.0: 20), the scheduled
+  registers 0.177 to 0.303 ns after the register mean at slow. Sign-off's
+  ``slack`` passed at +0.111 ns in run 26, and the worst setup path is the
+  turn-back path into a bank queue that D2 names; the ECO stage adds no
+  delay buffer for the queue gates.
+* D3: the stricter deck on run 25's final GDS marks nothing (on run 22's,
+  one SRAM input and one logic gate). The 54 nets of the SRAM input
+  buffers still carry no diode; the finding stays fixed only for the inputs
+  that the placement's nets reach, as the README's open list says.
+* D4: our mutant tests in run 26's ``make signoff`` killed mutant 15 and
+  caught the 24 held-open gates; no gate was added.
+* D5: run 26's clock report reads the extraction per corner and now takes
+  the insertion delay over every register (2.331 to 2.751 ns at slow); on
+  release 3.0's layout the same report fails at 3.038 ns (run 23).

@@ -105,12 +105,13 @@ so the router will not enforce the wide rule.
 Clock
 -----
 
-``clk`` carries ``clk_core`` (8.333 ns in release 2.0, 7.5 ns in release
-3.0) in service and ``clk_scan`` (40 ns) in test. The tree inside the block
-is built from the pin, so the block is one clock sink with the insertion
-delay and skew of the table of figures (release 3.0: its own table in
-*Release 3.0*). The SRAM clock pins are tapped ahead of the register mean on
-purpose (2.0: 0.39 to 0.98 ns at slow; 3.0: 0.98 to 1.14 ns at slow). The top's tree should treat the pin as a sink with that insertion
+``clk`` carries ``clk_core`` (8.333 ns in release 2.0, 7.5 ns in releases
+3.0 and 3.1) in service and ``clk_scan`` (40 ns) in test. The tree inside
+the block is built from the pin, so the block is one clock sink with the
+insertion delay and skew of the table of figures (releases 3.1 and 3.0:
+their own tables in *Release 3.1* and *Release 3.0*). The SRAM clock pins
+are tapped ahead of the register mean on purpose (2.0: 0.39 to 0.98 ns at
+slow; 3.1: 0.98 to 1.13 ns at slow). The top's tree should treat the pin as a sink with that insertion
 delay, so that the demapper's and the MAC link's registers are clocked at the
 block's register mean.
 
@@ -226,8 +227,65 @@ gates are held open by ``scan_en``. In capture mode (``test_mode`` high,
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and ``scan_out``
 has no meaning.
 
+Release 3.1
+-----------
+
+Release 3.1 is the 133 MHz speed grade that the 133 MHz baseband revision
+takes. It is release 3.0 with the clock tree's insertion delay within the
+plan's 3.0 ns over every register: release 3.0 clocked tone bank queue 2's
+registers up to 3.038 ns after the pin at the slow corner. Function, ports,
+period, port budgets, macros, outline, pins and supply grid are 3.0's; the
+LEF abstract and the pin list are byte-equal to 3.0's and 2.0's.
+
+The top must take again the GDS, the netlist, both SPEF files, both Liberty
+models and the functional SDC view (new reference register). In the models
+the largest clock insertion falls from 2.955 to 2.670 ns at slow and from
+1.261 to 1.125 ns at fast. The port arcs change with the new layout: on
+the functional ports by at most 0.143 ns at slow and 0.039 ns at fast (both
+``rpt_ready``'s setup), on the scan ports by at most 0.70 ns at slow and
+0.28 ns at fast (``scan_in[0]``, whose first flop and hold buffers moved).
+The bank queues' and the peak search's registers are still clocked late on
+purpose (useful skew), now 0.18 to 0.30 ns after the register mean at slow
+(3.0: 0.31 to 0.60 ns); they are internal, and no port path starts or ends
+there.
+
+Release 3.1's figures are from run 25, its sign-off run (layout of
+6a593d8, released at 6a3bf1a). They replace the table of figures below,
+which is release 2.0's, for a top that takes 3.1.
+
+==================================  ===============================================  =========================
+Figure                              Value                                            Source
+==================================  ===============================================  =========================
+Period of ``clk_core``              7.5 ns (133 MHz)                                 ``rcd_func.sdc``
+Die                                 2039.04 x 1576.26 um, as 2.0                     sign-off ``placement``
+Static IR drop                      0.059% (VDD), 0.045% (VSS), limit 3%             sign-off ``ir``
+Power on the workload               44.37 mW at typ_1p20V_25C (54,828 nJ)            sign-off ``power``
+Power idle, between regions         6.393 mW at typ_1p20V_25C                        ``make idle-power``
+Clock insertion, slow               2.331 to 2.751 ns over every register,           ``scripts/clock_report.tcl``
+                                    register mean 2.448 ns (target 3.0 ns)
+Register skew, slow                 0.287 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
+Clock insertion, fast               0.988 to 1.155 ns over every register,           ``scripts/clock_report.tcl``
+                                    register mean 1.032 ns
+Register skew, fast                 0.131 ns (limit 0.375 ns)                        ``scripts/clock_report.tcl``
+SRAM clocks against the register    0.98 to 1.13 ns early at slow, 0.42 to 0.46 ns   ``scripts/clock_report.tcl``
+mean                                early at fast
+Scheduled registers (bank queues,   0.18 to 0.30 ns late at slow, 0.07 to 0.12 ns    ``scripts/clock_report.tcl``
+peak search)                        late at fast
+Worst setup slack                   +0.111 ns, slow corner (turn-back path into      sign-off ``slack``
+                                    a bank queue)
+Worst hold slack                    +0.059 ns, fast corner (``scan_in[0]``)          sign-off ``slack``
+Model against block, slow           setup +0.8 ps (``rpt_data[2]``), hold -0.6 ps    ``make check-liberty``
+                                    (``rpt_data[4]``)
+Model against block, fast           setup +0.8 ps (``rpt_valid``), hold -0.5 ps      ``make check-liberty``
+                                    (``rpt_data[15]``)
+==================================  ===============================================  =========================
+
 Release 3.0
 -----------
+
+Release 3.0 clocks tone bank queue 2's registers up to 3.038 ns after the
+clock pin at the slow corner, over the plan's 3.0 ns insertion target;
+release 3.1 replaces it. The rest of this section is 3.0's.
 
 Release 3.0 is the 133 MHz speed grade: ``clk_core`` at 7.5 ns, with release
 2.0's RTL (unchanged), function, macros, outline, pins, supply grid and
@@ -252,12 +310,11 @@ Inside the block, two things differ from 2.0 that the top sees in the views:
 
 Which grade the baseband takes: the 120 MHz baseband revision keeps release
 2.0, whose layout is signed off at 8.333 ns and draws less power at that
-clock; the 133 MHz revision takes release 3.0. Both are built from their own
-commits (README).
+clock; the 133 MHz revision takes release 3.1 (above). Each is built from its
+own commit (README).
 
 Release 3.0's figures are from run 22, its sign-off run (layout of 5421a3d,
-released at 8fb2218). They replace the table of figures below, which is
-release 2.0's, for a top that takes 3.0.
+released at 8fb2218).
 
 ==================================  ===============================================  =========================
 Figure                              Value                                            Source

@@ -512,6 +512,20 @@ released as 3.0's grade; no slower grade was needed. The RTL is release
 2.0's (freeze above); run 22's bench, coverage and mutants passed on it. The
 record of release 3.0 in the runs folder follows each run.
 
+Where release 3.1 stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion target counts every register (*Clocking and reset*). Over
+every register release 3.0's layout reads 2.332 to 3.038 ns at slow: the
+scheduled gates of the bank queues had taken up to five delay cells, and
+queue 2's registers came out 0.505 to 0.600 ns after the register mean.
+Since release 3.1 a scheduled gate takes no cell that would put its latest
+register past 2.85 ns at slow (*Speed grade*, the turn-back path). Run 26,
+one clean run at 59597df, signs release 3.1 off with insertion 2.331 to
+2.751 ns at slow, register skew 0.287 and 0.131 ns, setup +0.111 ns (now on
+the turn-back path) and hold +0.059 ns; figures and record in the README
+and the runs folder.
+
 Wire parasitics of the flow's estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -157,6 +157,13 @@ T23       9ced0e9   sign-off(r)  +0.111     n/a         +0.059     n/a       n/a
 25        6a593d8   final        +0.069     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
 25        6a593d8   ECO          +0.110     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
 25        6a593d8   sign-off     +0.111     0.00        +0.059     n/a       0      892,701      ``run25_signoff.txt``
+26        59597df   placement    -0.417     -21.16      n/a        n/a       n/a    n/a          ``run23_insertion.rst``
+26        59597df   CTS          +0.062     0.00        +0.100     n/a       n/a    n/a          ``run23_insertion.rst``
+26        59597df   global rt    -0.032     -0.07       +0.095     0         n/a    n/a          ``run23_insertion.rst``
+26        59597df   final        +0.069     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
+26        59597df   ECO          +0.110     0.00        +0.068     n/a       0      n/a          ``run23_insertion.rst``
+26        59597df   sign-off     +0.111     0.00        +0.059     n/a       0      892,701      ``run26_signoff.txt``
+26        6a3bf1a   release      +0.111     0.00        +0.059     n/a       0      892,701      ``run26_release.txt``
 ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ===============================
 
 (a) RTL with 12 lanes from before the first commit of the RTL (708d1db),

@@ -162,3 +162,57 @@ The tree stage's register mean lies 0.021 ns from the extraction (run 22:
 0.011 ns). The ECO stage's balancer trimmed the routed spread from 0.442 to
 0.287 ns at slow with 25 leaf buffers for early registers, 2 clock buffers
 up for slew and 7 late leaves up.
+
+Run 26: release 3.1's sign-off
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8`` from an
+empty build folder in a fresh clone at 59597df, 91 minutes from start to
+end, ``make signoff`` exit 0 (lines in ``run26_signoff.txt``). Its
+``final.def`` and ``final.v`` equal run 25's byte for byte, and its tree
+stage logged the same scheduling as T23 (11 cells). ``SIGNOFF PASS rcd: 30
+passed; not applicable: frozen, levels, faults, record``: views rebuilt 5 of
+5, ``equiv`` and ``rtl`` with only ``scan_en`` held, DRC with the kit's
+extra rules, LVS, gate simulation on both netlists, power 44.37 mW (54,828
+nJ on the workload), IR 0.059% and 0.045%, clock slew 128.2 ps at typical.
+Every own check passed, the planted faults all caught (the clock report's
+skew and insertion cases included).
+
+Before and after, release 3.0's run 22 against release 3.1's run 26:
+
+==========================================  ============================  ============================
+Figure                                      Run 22 (3.0)                  Run 26 (3.1)
+==========================================  ============================  ============================
+Clock insertion over every register, slow   2.332 to 3.038 ns             2.331 to 2.751 ns
+Clock insertion over every register, fast   0.988 to 1.291 ns             0.988 to 1.155 ns
+Register skew, slow / fast                  0.283 / 0.124 ns              0.287 / 0.131 ns
+Scheduled registers after the mean, slow    0.311 to 0.600 ns             0.177 to 0.303 ns
+Scheduled delay cells (tree stage)          20                            11
+SRAM clocks before the mean, slow           0.98 to 1.14 ns               0.98 to 1.13 ns
+Setup, slow (sign-off)                      +0.097 ns, ``rpt_ready``      +0.111 ns, turn-back path
+                                            into the report queue         into a bank queue
+Hold, fast (sign-off)                       +0.082 ns                     +0.059 ns, ``scan_in[0]``
+Clock slew at typical                       117 ps                        128 ps
+Workload power / energy                     44.40 mW / 54,862 nJ          44.37 mW / 54,828 nJ
+Idle power / frame figure                   6.413 / 7.586 mW              6.393 / 7.567 mW
+Cell area                                   894,418 um2                   892,701 um2
+Stricter antenna deck                       two nets over 200             nothing
+==========================================  ============================  ============================
+
+The worst setup path is now the turn-back path that the scheduled cells
+serve (``u_ingest.high_ic[1]`` to ``u_ingest.queue_data1[35]``): the
+removed cells' slack came back from the tree stage's repair, and the ECO
+stage ended at +0.110 ns in the flow's own extraction. The stricter antenna
+deck (``signoff help closing``) ran by hand on run 25's GDS (the same
+layout): 31 rule categories, no marker; on run 23's GDS of release 3.0 it
+marks the two nets that run 22's record lists, on every layer from Metal2
+up.
+
+Release 3.1
+-----------
+
+6a3bf1a adds run 26's figures (``runs/signoff.csv``), picture and lines to
+59597df. ``make release`` at 6a3bf1a in a fresh clone whose build folder
+held a copy of run 26's (it rebuilt nothing; 769 s): ``SIGNOFF PASS rcd: 31
+passed; not applicable: frozen, levels, faults``, views rebuilt 5 of 5,
+``record`` 16 of 16 (lines in ``run26_release.txt``).

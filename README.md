@@ -9,19 +9,115 @@ IHP SG13G2 with four two-port tone banks and one single-port metric store, and
 goes to the baseband top as a hard block with its views.
 
 Two speed grades: release 2.0 (commit f42f91d) is signed off at 120 MHz
-(8.333 ns), and release 3.0 (commit 8fb2218, layout of run 22) is signed off
+(8.333 ns), and release 3.1 (commit 6a3bf1a, layout of run 26) is signed off
 at 133 MHz (7.5 ns), with the same function, macros, outline, pins and power
-grid (section *Release 3.0*). The 120 MHz baseband revision takes 2.0, the
-133 MHz revision 3.0.
+grid (section *Release 3.1*). The 120 MHz baseband revision takes 2.0, the
+133 MHz revision 3.1. Release 3.0 (commit 8fb2218), the first 133 MHz
+layout, misses the plan's clock insertion target (3.038 ns at the slow
+corner against 3.0 ns) and is replaced by 3.1.
 
-![Routed layout of release 3.0 from run 22](runs/run22_final.png)
+![Routed layout of release 3.1 from run 26](runs/run26_final.png)
 
-The picture is release 3.0's layout from run 22: the four tone banks in the
+The picture is release 3.1's layout from run 26: the four tone banks in the
 corners, the metric store on the west edge, the 153 pins centred on the
-south edge and the 54 spare-cell clusters (magenta). Release 2.0's layout
-(run 13) looks the same at this scale (`runs/run13_final.png`).
+south edge and the 54 spare-cell clusters (magenta). Releases 3.0 (run 22)
+and 2.0 (run 13) look the same at this scale (`runs/run22_final.png`,
+`runs/run13_final.png`).
+
+## Release 3.1 (133 MHz): targets and results
+
+Release 3.1 is release 3.0 with the plan's clock insertion target (at most
+3.0 ns, plan *Clocking and reset*) met over every register. RTL, function,
+macros, outline, pins, power grid, spare-cell plan, locked limits and locked
+testbench are 3.0's. It is signed off by run 26, one `make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` from an empty build folder
+in a fresh clone at 59597df, from start to end (91 minutes), and released
+at 6a3bf1a, which adds run 26's figures (`runs/signoff.csv`) and picture to
+59597df (record `runs/run23_insertion.rst`; lines in
+`runs/run26_signoff.txt` and `runs/run26_release.txt`). Run 25, the same
+flow at 6a593d8, built the same layout byte for byte (DEF and netlist).
+
+What changed from 3.0:
+
+- The clock report (`scripts/clock_report.tcl`) takes the insertion delay
+  over every register clocked by `clk_core`, the scheduled ones (the four
+  bank queues' and the peak search's, 363 registers) included, and leaves
+  them out of the register skew alone.
+- The tree stage (`flow/cts.tcl`) gives a scheduled gate no delay cell that
+  would put the latest of its registers past 2.85 ns at the slow corner
+  with the stage's placement parasitics (`scheduled_latest_max` in
+  `flow/settings.tcl`; 0.15 ns are left for the extraction and the ECO
+  stage). Run 26's tree stage placed 11 such cells where 3.0's placed 20;
+  the slack into the queues' registers that the removed cells had bought
+  came back from the stage's repair, and the worst setup path is now the
+  turn-back path into a bank queue.
+- Sign-off's `equiv` and `rtl` checks compare with `test_mode` free
+  (`[[inserted]]` holds only `scan_en`): every register's reset, which the
+  capture mode's reset bypass drives, and every output are proved equal
+  from the RTL to the synthesized netlist and from it to the final one.
+- The views: Liberty models and SDC view from 3.1's layout (the models'
+  largest insertion falls from 2.955 to 2.670 ns at slow); LEF abstract and
+  pin list equal to 3.0's and 2.0's.
+- Documents: the interface specification states where ingest pauses the
+  tone stream (one cycle at each end of a kept symbol, one more at a start
+  mark that cuts a symbol or packet short), how fast it writes zeros, when
+  `tone_ready` rises after reset and after a slot frees, the cycle budget
+  under framing rule 6 and what an invalid configuration leaves running.
+  The RTL is unchanged.
+
+Release 3.1's targets against run 26 (commit 59597df), beside release 3.0's
+run 22:
+
+| Target | Target value | Run 26 (3.1) | Run 22 (3.0) | Source |
+|---|---|---|---|---|
+| Period | clk_core 7.5 ns | 7.5 ns | 7.5 ns | sign-off `sdc` |
+| Setup, slow corner with OCV | slack >= 0 in every mode | +0.111 ns (turn-back path `u_ingest.high_ic[1]` into `u_ingest.queue_data1[35]`) | +0.097 ns (`rpt_ready` into the report queue) | sign-off `slack` |
+| Hold, slow and fast | slack >= 0 in every mode | +0.059 ns (`scan_in[0]` into `u_ingest.bank_addr[5]`, fast) | +0.082 ns | sign-off `slack` |
+| Scan shift and capture | met at 25 MHz | met (setup +26.9 ns) | met | sign-off `slack` |
+| Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
+| Clock insertion, every register | at most 3.0 ns | 2.331 to 2.751 ns at slow, 0.988 to 1.155 ns at fast | 2.332 to 3.038 ns at slow (missed), 0.988 to 1.291 ns at fast | own clock report |
+| Register skew, slow / fast | at most 0.375 ns, scheduled registers aside | 0.287 / 0.131 ns | 0.283 / 0.124 ns | own clock report |
+| Scheduled registers after the register mean | useful skew, no target | 0.177 to 0.303 ns at slow | 0.311 to 0.600 ns | own clock report |
+| Clock slew at typical | at most 150 ps | 128 ps | 117 ps | sign-off `clocks` |
+| Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,828 nJ | 54,862 nJ | sign-off `power`, `goals` |
+| Workload power | at most 52.7 mW | 44.37 mW | 44.40 mW | sign-off `power`, `goals` |
+| Idle power | at most 6.72 mW | 6.393 mW | 6.413 mW | `make idle-power` |
+| Frame figure, 5 ms with one four-user region | given | 7.567 mW | 7.586 mW | `scripts/frame_power.py` |
+| Four-user region | within 24,000 cycles | 18,033 cycles | 18,033 | bench `test=workload` |
+| Bench, coverage, mutants | locked bench passes; 90%; 85% and 70% | passed on RTL and both netlists; 90% and 80% mutants (`bench`, `gatesim`, `coverage`, `mutants`; our mutant tests) | passed | sign-off, `make mutant-tests` |
+| Equivalence | RTL to final netlist | passed with only `scan_en` held (3 of 16,909 RTL compare points rest on random cycles, lanes' rounding registers) | passed with `scan_en` and `test_mode` held | sign-off `rtl`, `equiv` |
+| IR drop | within 3% per rail | 0.059% / 0.045% | 0.059% / 0.045% | sign-off `ir` |
+| Routing rules, DRC and LVS | clean, the kit's extra rules included | clean | clean | sign-off `routing`, `drc`, `lvs` |
+| Outline, pins | 2.0's, fixed | die 2039.04 x 1576.26 um; LEF and pin list equal to 2.0's; views rebuilt 5 of 5 | same | sign-off `goals`, `rebuilt` |
+| Utilization | stated | 45.8% at the floorplan, 49.3% routed; cell area 892,701 um2 (3.0: 894,418) | 45.8%, 49.3% | floorplan check, sign-off `placement` |
+| Spare cells | 540 in 54 clusters, each within 25 um | 540 in 54, radius 13.8 um | 540 in 54, radius 13.8 um | floorplan check |
+| Scan | eight balanced chains | 8 x 640, all shift in the final netlist | same | own scan shift check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Own checks | all pass | all pass; every planted fault caught | all pass but the insertion, which the report left out then | `make signoff` |
+| Release | `make release` passes | passed at 6a3bf1a, `SIGNOFF PASS rcd: 31 passed` (`runs/run26_release.txt`) | passed at 8fb2218 | `make release` |
+
+To rebuild release 3.1, with the tools below on the PATH:
+
+```
+git checkout 6a3bf1a
+make signoff      # synthesis to GDS, views, sign-off and our own checks (91 minutes on 8 threads here)
+make release      # sign-off's release bars on the same layout
+```
+
+Runs of this job (all in `runs/README.rst`, record
+`runs/run23_insertion.rst`): run 23 rebuilt 3.0's layout at 8fb2218 and
+its clock report, restored to every register, failed (3.038 ns); trial T23
+ran the tree stage's limit from run 23's placement to the ECO stage (2.751
+ns); run 24 rebuilt 2.0's layout at f42f91d, which meets 3.0 ns over every
+register (2.693 ns); run 25 built 3.1's layout but its own-check self-test
+still read the clock report's old lines; run 26 signs 3.1 off.
 
 ## Release 3.0 (133 MHz): targets and results
+
+Release 3.0 clocks tone bank queue 2's registers up to 3.038 ns after the
+clock pin at the slow corner, over the plan's 3.0 ns insertion target, which
+its clock report did not count then; release 3.1 replaces it. The rest of
+this section is 3.0's as released.
 
 Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
 2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
@@ -96,7 +192,7 @@ spare cells were held; `runs/run20_signoff.txt`), beside release 2.0's run 13:
 | Scan shift and capture | met at 25 MHz | met (setup +26.8 ns, hold +0.082 ns) | met | met | sign-off `slack` |
 | Slew, capacitance, fanout | within limits | met | met | met | sign-off `electrical` |
 | Register skew, slow / fast | at most 0.375 ns | 0.283 / 0.124 ns | 0.285 / 0.122 ns | 0.270 / 0.124 ns | own clock report |
-| Clock insertion, every register | at most 3.0 ns | 2.332 to 3.038 ns at slow: missed by 0.038 ns at the bank queues' scheduled registers | 2.337 to 2.623 ns without the scheduled registers (not read again) | 2.390 to 2.659 ns without the scheduled registers | own clock report |
+| Clock insertion, every register | at most 3.0 ns | 2.332 to 3.038 ns at slow: missed by 0.038 ns at the bank queues' scheduled registers | 2.337 to 2.623 ns without the scheduled registers (not read again) | 2.390 to 2.693 ns (read on run 24, release 2.0 rebuilt) | own clock report |
 | Clock slew at typical | at most 150 ps | 117 ps | 115 ps | 146 ps | sign-off `clocks` |
 | Workload energy | at most 58,168 nJ (2.0's 55,398 + 5%) | 54,862 nJ (1.0% below 2.0) | 54,839 nJ | 55,398 nJ | sign-off `power`, `goals` |
 | Workload power | at most 52.7 mW | 44.40 mW | 44.38 mW | 40.35 mW | sign-off `power`, `goals` |
@@ -116,9 +212,8 @@ spare cells were held; `runs/run20_signoff.txt`), beside release 2.0's run 13:
 
 Release 3.0 is commit 8fb2218: the flow and views of 5421a3d (Liberty
 models from run 21's layout, which run 22 rebuilt byte for byte) with run
-22's record of figures (`runs/signoff.csv`). The commits after it change
-records and documents only. To rebuild release 3.0, with the tools below on
-the PATH:
+22's record of figures (`runs/signoff.csv`). The commits after it are
+release 3.1's. To rebuild release 3.0, with the tools below on the PATH:
 
 ```
 git checkout 8fb2218
@@ -266,7 +361,26 @@ fixed thread count (`THREADS`, 8 by default).
 
 ## What is closed and what is open
 
-Release 3.0's sign-off: run 22 (record `runs/run20_release_3_0.rst`) is
+Release 3.1's sign-off: run 26 (record `runs/run23_insertion.rst`) is one
+`make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` from an empty
+build folder in a fresh clone at 59597df, from start to end (91 minutes). It
+ended in `SIGNOFF PASS rcd: 30 passed; not applicable: frozen, levels, faults, record`
+(`runs/run26_signoff.txt`); every own check in the same `make signoff`
+passed, and `make signoff` exited 0: the floorplan check, the Liberty
+models, the clock report (insertion 2.331 to 2.751 ns at slow over every
+register, register skew 0.287 and 0.131 ns), the gate report, the cells by
+unit, scan shift through all eight chains, the four-state start-up, the
+mutant tests and the planted faults of the own checks (the clock report's
+skew and insertion cases included). Release: `make release` at 6a3bf1a on run 26's layout
+(a fresh clone whose build folder holds a copy of run 26's; it rebuilt
+nothing) ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`,
+with the committed views equal to the rebuilt ones (5 of 5) and its
+`record` check passing (16 of 16 figures) (`runs/run26_release.txt`). Run 25, the same
+flow at 6a593d8, passed sign-off too, but its planted-fault self-test still
+read the clock report's old result lines (`runs/run25_signoff.txt`).
+
+Release 3.0's sign-off (3.0 is replaced by 3.1; its insertion miss is in
+the open list): run 22 (record `runs/run20_release_3_0.rst`) is
 one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` from an
 empty build folder in a fresh clone at 5421a3d, from start to end (116.5 minutes). It
 ended in `SIGNOFF PASS rcd: 30 passed; not applicable: frozen, levels, faults, record`
@@ -306,11 +420,12 @@ written (`runs/run13_power_units.rst`, `runs/run13_idle.rst`).
 
 Release: `make release` at f42f91d on run 13's layout ended in `SIGNOFF PASS rcd: 31 passed; not applicable: frozen, levels, faults`, with the committed views equal to the rebuilt ones (5 of 5) and the figures within 2% of the recorded ones (16 of 16) (`runs/run13_release.txt`). The release bars do not run the kit's extra DRC rules on a block of over 10,000 cells; run 13's sign-off ran all 862 rules.
 
-CI: `.ci/run` passed at af2ab76 in 915 s (8 threads, empty HOME) and at
+CI: `.ci/run` passed at 6a3bf1a (release 3.1) in 799 s and at c6bcfc6 in
+783 s (4 threads, empty HOME), at af2ab76 in 915 s (8 threads) and at
 64d9b7d in 1,032 s (4 threads), and before that at bd66a77 (1,434 s),
 bd21f5a (1,273 s), 0220ae1 (1,374 s) and 415b725 (1,507 s); it had failed at
 5766916 on the floorplan check's `check_setup`, which 415b725 fixed. The
-commits after af2ab76 change the README and the plan only. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
+commits after 6a3bf1a change records and documents only. For release 2.0, CI passed at 9b3fd6a (1,161 s on 8 threads) and at
 03c1f50 (1,355 s on 4 threads).
 
 Earlier runs of release 2.0: run 10 passed sign-off but missed the plan's
@@ -321,24 +436,31 @@ typical corner and its `rebuilt` check (run table, `runs/README.rst`).
 
 Open:
 
-- Release 3.0's clock insertion delay: 2.332 to 3.038 ns at the slow corner
-  over every register (run 22's layout, rebuilt at 8fb2218 and read by the
-  clock report as it stands now), against the plan's 3.0 ns. The latest
-  registers are tone bank queue 2's, which the tree stage clocks 0.505 to
-  0.600 ns after the register mean (useful skew, five delay cells in front
-  of their gate).
-- Release 3.0's SRAM input buffers: the flow puts an antenna diode by every
-  SRAM input before global routing, but the 54 input buffers that the
-  global-route and ECO stages add by slow SRAM inputs come later, and their
-  new nets to the pins carry no diode. The stricter antenna deck (below)
-  marks one of them on run 22's GDS, tone bank 1's `B_ADDR[2]` at 201.9
-  against 200. Design review finding D3 stands fixed for the other inputs
-  only; the flow should give each new buffer net a diode. Not repaired in
-  3.0's layout.
-- Release 3.0's placed setup slack is -0.417 ns (5.6% of the period, all on
-  the tone-bank reads that the tree's clock lead on the macros serves),
-  against the plan's judgment point of about 5%; the tree stage reads
-  +0.062 ns.
+- Release 3.0 (replaced by 3.1): clock insertion delay 2.332 to 3.038 ns
+  at the slow corner over every register (run 22's layout, rebuilt at
+  8fb2218 as run 23 and read by the clock report as it stands now), against
+  the plan's 3.0 ns. The latest registers are tone bank queue 2's, which the
+  tree stage clocks 0.505 to 0.600 ns after the register mean (useful skew,
+  five delay cells in front of their gate).
+- The tree stage's scheduling limit (2.85 ns) works on its placement
+  estimate of the scheduled registers' arrivals; the extraction put their
+  latest arrival 0.049 ns after that estimate in run 22 and 0.096 ns before
+  it in run 25, inside the 0.15 ns that the limit leaves. Release 3.1 keeps
+  0.249 ns to the 3.0 ns target, and the turn-back path into the bank
+  queues, which the removed delay cells served, is now the worst setup path
+  (+0.111 ns).
+- The SRAM input buffers of releases 3.0 and 3.1: the flow puts an antenna
+  diode by every SRAM input before global routing, but the 54 input buffers
+  that the global-route and ECO stages add by slow SRAM inputs come later,
+  and their new nets to the pins carry no diode. The stricter antenna deck
+  (below) marks one of them on run 22's GDS (3.0), tone bank 1's
+  `B_ADDR[2]` at 201.9 against 200, and nothing on run 25's GDS (3.1's
+  layout). Design review finding D3 stands fixed for the other inputs only;
+  the flow should give each new buffer net a diode. Not repaired.
+- The placed setup slack of releases 3.0 and 3.1 is -0.417 ns (5.6% of the
+  period, all on the tone-bank reads that the tree's clock lead on the
+  macros serves), against the plan's judgment point of about 5%; the tree
+  stage reads +0.062 ns.
 - Runs 14 to 16 ran with a flow SDC that cut every setup path from `rst_n`,
   which the floorplan check's `check_setup` rejects, and with the idle window
   of 8.333 ns, which stops `make idle-power`; both are fixed (415b725,
@@ -362,10 +484,11 @@ Open:
   Not repaired in 2.0's layout. Release 3.0's flow puts a diode by every SRAM
   input: the same deck finds nothing on run 14's GDS, on run 16's one
   logic gate (`_181879_`, sg13g2_a21oi_1) at 200.5 against 200, on runs
-  17's, 18's and 20's one gate at 200.8, and on release 3.0's run 22 one
+  17's, 18's and 20's one gate at 200.8, on release 3.0's run 22 one
   logic gate at 201.8 and the SRAM input above at 201.9 (listed, not
   repaired; the kit's deck and sign-off's `antenna` pass them, and the
-  sign-off tool's notes let up to 220 stand).
+  sign-off tool's notes let up to 220 stand; run 23's rebuilt GDS of 3.0
+  gives the same two nets), and on release 3.1's run 25 nothing.
 - Ten of the 24 new gates are transparent: held open, they change no output,
   and only the check in `rcd_clock_gate` sees them, in our own mutant test.
   Sign-off's mutant simulation keeps no assertion, so such a gate, if drawn,
