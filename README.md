@@ -93,7 +93,7 @@ run 22:
 | Spare cells | 540 in 54 clusters, each within 25 um | 540 in 54, radius 13.8 um | 540 in 54, radius 13.8 um | floorplan check |
 | Scan | eight balanced chains | 8 x 640, all shift in the final netlist | same | own scan shift check |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Own checks | all pass | all pass; every planted fault caught | all pass but the insertion, which the report left out then | `make signoff` |
+| Own checks | all pass | all pass; every planted fault caught | the clock report fails it on insertion (3.038 ns, run 23) | `make signoff` |
 | Release | `make release` passes | passed at 6a3bf1a, `SIGNOFF PASS rcd: 31 passed` (`runs/run26_release.txt`) | passed at 8fb2218 | `make release` |
 
 To rebuild release 3.1, with the tools below on the PATH:
@@ -115,9 +115,8 @@ still read the clock report's old lines; run 26 signs 3.1 off.
 ## Release 3.0 (133 MHz): targets and results
 
 Release 3.0 clocks tone bank queue 2's registers up to 3.038 ns after the
-clock pin at the slow corner, over the plan's 3.0 ns insertion target, which
-its clock report did not count then; release 3.1 replaces it. The rest of
-this section is 3.0's as released.
+clock pin at the slow corner, over the plan's 3.0 ns insertion target;
+release 3.1 replaces it. The rest of this section is 3.0's as released.
 
 Release 3.0 is the 133 MHz speed grade: `clk_core` at 7.5 ns with release
 2.0's RTL, function, macros, outline, pins, power grid and spare-cell plan,
